@@ -24,7 +24,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts route eco final views signoff ci clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views signoff ci ci-checks ci-layout clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -139,7 +139,21 @@ cts: $(BUILD_DIR)/4_cts.odb
 ROUTE_THREADS = 8
 ROUTE_STAMP = $(LAYOUT_STAMP) ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(STAMPS)/route.inputs: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACK_END_INPUTS) FORCE
+$(STAMPS)/grt.inputs: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(BACK_END_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_grt.odb,$(LAYOUT_STAMP))
+
+$(BUILD_DIR)/5_grt.odb: $(STAMPS)/grt.inputs
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/5_grt.log
+	$(finish)
+
+grt: $(BUILD_DIR)/5_grt.odb
+
+# The congestion map of the global routes, with the figure in front of the histogram macro.
+congestion: $(BUILD_DIR)/5_grt.odb
+	QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$< $(OPENROAD) scripts/congestion_map.tcl
+
+$(STAMPS)/route.inputs: $(BUILD_DIR)/5_grt.odb flow/route.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_route.odb,$(ROUTE_STAMP))
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs
@@ -208,17 +222,21 @@ views: $(VIEWS)/$(TOP)_slow.lib
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run
 # after it whatever its verdict. A check that cannot run fails like one that misses its target.
+# An own check's miss that signoff/pending lists under its name (a key without a colon) is
+# reported as open, as the command reports its own listed misses.
 SIGNOFF_JOBS = 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS =
 CHECK_SHELL = reset_xcheck scan_shift power_report operand_isolation
 CHECK_TCL = gating_share slvt_share utilization
 
 signoff: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff 2>&1 \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff 2>&1 \
 	  | tee $(LOGS)/8_signoff.log || failed=" signoff"; \
 	for check in $(CHECK_SHELL); do \
-	  [ -e scripts/$$check.sh ] || continue; \
+	  if [ ! -e scripts/$$check.sh ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
 	  case $$check in \
 	    reset_xcheck) arguments="$(BUILD_DIR)/final.v" ;; \
 	    scan_shift) arguments="$(BUILD_DIR)/final.odb" ;; \
@@ -229,16 +247,32 @@ signoff: $(BUILD_DIR)/final.odb
 	  bash scripts/$$check.sh $$arguments 2>&1 | tee $(LOGS)/8_$$check.log || failed="$$failed $$check"; \
 	done; \
 	for check in $(CHECK_TCL); do \
-	  [ -e scripts/$$check.tcl ] || continue; \
+	  if [ ! -e scripts/$$check.tcl ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
 	  echo "CHECK $$check"; \
 	  CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/$$check.tcl 2>&1 | tee $(LOGS)/8_$$check.log \
 	    || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
+	open=""; unlisted=""; \
+	for check in $$failed; do \
+	  if [ "$$check" != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+	    open="$$open $$check"; \
+	  else \
+	    unlisted="$$unlisted $$check"; \
+	  fi; \
+	done; \
+	[ -z "$$open" ] || echo "make signoff: open (listed in signoff/pending):$$open"; \
+	if [ -n "$$unlisted" ]; then echo "make signoff: failed:$$unlisted" >&2; exit 1; fi
 
 # CONTINUOUS INTEGRATION
+# The checks of the RTL and bench and the trial layout need nothing of each other, so they run
+# side by side.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff-ci
+	$(MAKE) -j 2 ci-checks ci-layout
+
+ci-checks:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+
+ci-layout:
 	$(MAKE) gpl
 	$(SIGNOFF) --early $(BUILD_DIR)/3_gpl.odb --out $(BUILD_DIR)/signoff-early
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

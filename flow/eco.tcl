@@ -28,6 +28,30 @@ extract $build/5_eco_before.spef
 report_slack_table $reports/5_eco_before_timing.rpt
 report_electrical $reports/5_eco_before_electrical.rpt
 
+# An ECO reroutes the block, so it runs only where sign-off would fail: a negative slack at
+# either corner or an electrical violation.
+proc worst_slack {corner check} {
+  set worst [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1]
+  if {![llength $worst]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $worst 0] slack]]
+}
+set setup_before [worst_slack slow max]
+set hold_before [worst_slack fast min]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+  puts "ECO: nothing to repair (setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps)"
+  write_db $build/5_eco.odb
+  file copy -force $reports/5_eco_before_timing.rpt $reports/5_eco_timing.rpt
+  file copy -force $reports/5_eco_before_electrical.rpt $reports/5_eco_electrical.rpt
+  file copy -force $build/5_eco_before.spef $build/5_eco_after.spef
+  report_area $reports/5_eco_area.rpt
+  puts "ECO: done in [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 # Connections of every net, to find the nets that the repair touches
 proc net_pins {} {
   set pins [dict create]
@@ -121,12 +145,10 @@ global_connect
 # A rerouted block can stop with DRT-1231 on pins of nets that were not touched. Their wires
 # are removed as well and the router runs once more.
 set_thread_count $::env(ROUTE_THREADS)
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
   set drt_log ""
   set failed [catch {
-    tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
-      -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1]
+    tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]
   } message]
   if {!$failed} {
     break

@@ -33,3 +33,26 @@ reason = "scan chains are stitched after placement"
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch between the hclk flops at the head of scan chain 0 and its first clk flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.req_reg", "u_cfg_cdc.ack_reg", "u_status_cdc.req_reg", "u_status_cdc.ack_reg"]
+reason = "request and acknowledge of the configuration (hclk to clk) and status (clk to hclk) handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_reg"]
+reason = "the core reset is asynchronous at the pin and reaches only the first stage of its three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.transfer_data[*]_reg"]
+to = ["u_cfg_cdc.dst_data[*]_reg"]
+reason = "configuration word held in the hclk register until the synchronized acknowledge; captured in clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.transfer_data[*]_reg"]
+to = ["u_status_cdc.dst_data[*]_reg"]
+reason = "status word held in the clk register until the synchronized acknowledge; captured in hclk when the synchronized request arrives"
