@@ -164,7 +164,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs
 route: $(BUILD_DIR)/5_route.odb
 
 # TIMING ECO
-$(STAMPS)/eco.inputs: $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACK_END_INPUTS) FORCE
+$(STAMPS)/eco.inputs: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_eco.odb,$(ROUTE_STAMP))
 
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.inputs
@@ -181,7 +181,7 @@ FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/final.inputs: $(FINAL_INPUT) flow/finish.tcl flow/check_gds.py $(BACK_END_INPUTS) FORCE
+$(STAMPS)/final.inputs: $(FINAL_INPUT) flow/finish.tcl flow/report_routed.tcl flow/check_gds.py $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/final.odb,$(LAYOUT_STAMP) $(FINAL_INPUT) $(GDS_FILES))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.inputs

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] report_routed.tcl]
 
 set start [clock seconds]
 load_design $build/5_route.odb
@@ -26,7 +27,7 @@ proc extract {spef} {
 }
 extract $build/5_eco_before.spef
 report_slack_table $reports/5_eco_before_timing.rpt
-report_electrical $reports/5_eco_before_electrical.rpt
+set electrical_before [report_routed_electrical $reports/5_eco_before_electrical.rpt]
 
 # An ECO reroutes the block, so it runs only where sign-off would fail: a negative slack at
 # either corner or an electrical violation.
@@ -39,8 +40,6 @@ proc worst_slack {corner check} {
 }
 set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
 if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   puts "ECO: nothing to repair (setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps)"
   write_db $build/5_eco.odb
@@ -179,6 +178,6 @@ puts "ECO: routed after [expr {[clock seconds] - $start}] s"
 # REPORTS
 extract $build/5_eco_after.spef
 report_slack_table $reports/5_eco_timing.rpt
-report_electrical $reports/5_eco_electrical.rpt
+report_routed_electrical $reports/5_eco_electrical.rpt
 report_area $reports/5_eco_area.rpt
 puts "ECO: done in [expr {[clock seconds] - $start}] s"

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] report_routed.tcl]
 
 set start [clock seconds]
 load_design $::env(FINAL_INPUT)
@@ -50,7 +51,7 @@ puts "FINAL: extracted after [expr {[clock seconds] - $start}] s"
 # REPORTS
 report_slack_table $reports/6_final_timing.rpt
 report_clock_tree $reports/6_final_clock.rpt
-report_electrical $reports/6_final_electrical.rpt
+report_routed_electrical $reports/6_final_electrical.rpt
 report_area $reports/6_final_area.rpt
 report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} -group_path_count 5 > $reports/6_final_setup_worst.rpt
 report_checks -scenes fast -path_delay min -fields {slew capacitance fanout} -group_path_count 5 > $reports/6_final_hold_worst.rpt

@@ -43,9 +43,8 @@ if {$violations != 0} {
 write_db $build/5_route.odb
 
 # REPORTS
-# Global-route parasitics here; the final stage extracts them from the wires.
-estimate_parasitics -global_routing
-report_slack_table $reports/5_route_timing.rpt
-report_electrical $reports/5_route_electrical.rpt
+# Timing and electrical checks of the routed block come from extracted parasitics in the ECO
+# stage. Estimating from global routes on detailed wires misses pins (EST-0026), and the fanout
+# check then crashed the session once the database was written.
 report_area $reports/5_route_area.rpt
 puts "ROUTE: done in [expr {[clock seconds] - $start}] s"

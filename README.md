@@ -57,12 +57,13 @@ cells, about twice the plan's 52,000 (runs/001), so the trial outline is sized f
 make ci
 ```
 
-It runs `signoff run signoff/csu.toml --only lock,design,bench,mutants`, synthesis, the floorplan and
-global placement (which stop on an unconstrained endpoint, an SDC line that matches nothing, an illegal
-macro or an unconnected supply pin), `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. It took 30.6
-minutes on four threads from a clean checkout, over the 20 that we aim at, because synthesis and placement of 97,000 cells take
-about 10 of them and the mutant runs about 8.
+It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`,
+and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
+that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
+database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. Run one
+after the other, the two parts took 30.6 minutes on four threads from a clean checkout, over the 20 that
+we aim at, because synthesis and placement of 97,000 cells take about 10 of them and the mutant runs
+about 8.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make picture` draws the
 picture above, and `make bumps` writes `signoff/power.toml` (the IR feed points) from the floorplan.
