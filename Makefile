@@ -96,7 +96,7 @@ place: $(BUILD_DIR)/3_place.odb
 
 # LAYOUT PICTURE
 # The GUI draws without a display on Qt's offscreen platform.
-picture: $(BUILD_DIR)/3_place.odb
+picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$< $(OPENROAD) scripts/layout_picture.tcl
 	convert $(REPORTS)/layout.png -resize 600x -colors 64 doc/layout.png
 
@@ -177,7 +177,9 @@ eco: $(BUILD_DIR)/5_eco.odb
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
+# The ECO stage crashed in OpenROAD (signal 11 in the global router's callback on a cell swap,
+# run 006), so the final database is taken from detailed routing until it runs.
+FINAL_INPUT = $(BUILD_DIR)/5_route.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

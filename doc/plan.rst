@@ -384,6 +384,18 @@ The plan's estimate had given a trial core of 212.76 x 140.16 um, in which the s
 macros alone filled 78% (run 001). The frozen outline is derived at RTL freeze in the same way from the
 routed cell area of the first full pass.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen after run 006, the first full pass. Its routed database holds 15,600.8 um² of standard
+cells with taps and 7,174.0 um² of macros (sign-off ``placement``), 22,774.8 um² in all, which is 52.1% of
+the trial core. At 53% the core needs 22,774.8 / 0.53 = 42,971 um², and a 3:2 core of that area is
+sqrt(1.5 x 42,971) = 253.9 um wide and 169.3 um high. The die keeps its 2.16 um margin and exact 3:2
+ratio, with its height on the 2.16 um macro grid: 78 steps give a die of 259.20 x 172.80 um and a core of
+254.88 x 168.48 um (4,720 sites, 624 rows), 42,942 um², in which the routed area of run 006 stands at
+53.0%. The frozen die area is 44,789.8 um². The macro placement follows from the core outline as above.
+The frozen outline has not been run yet.
+
 Macros
 ~~~~~~
 

@@ -7,7 +7,6 @@ load_design $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
 # Extracted as sign-off extracts them: the platform's rules, with the kit's cut resistances,
@@ -29,8 +28,8 @@ extract $build/5_eco_before.spef
 report_slack_table $reports/5_eco_before_timing.rpt
 set electrical_before [report_routed_electrical $reports/5_eco_before_electrical.rpt]
 
-# An ECO reroutes the block, so it runs only where sign-off would fail: a negative slack at
-# either corner or an electrical violation.
+# The ECO runs only where sign-off would fail: a negative slack at either corner or an
+# electrical violation.
 proc worst_slack {corner check} {
   set worst [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1]
   if {![llength $worst]} {
@@ -51,132 +50,158 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   exit
 }
 
-# Connections of every net, to find the nets that the repair touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
+# THRESHOLD SWAPS
+# Rerouting the block after new buffers made the router take up every net again (2.7 million
+# markers in its first pass, run 006), so this ECO changes no wire. It only swaps cells among
+# the kit's three threshold flavours, whose layouts differ in the implant alone: the same size
+# and the same pin shapes, which each swap checks.
+proc flavour_of {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
+    return [list $stem $flavour]
   }
-  return $pins
+  return {}
 }
 
-proc cell_masters {} {
-  set masters [dict create]
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Swaps an instance to another flavour. Returns 1 if it was swapped.
+proc swap_flavour {inst flavour} {
+  set master [$inst getMaster]
+  set parts [flavour_of [$master getName]]
+  if {![llength $parts] || [lindex $parts 1] eq $flavour} {
+    return 0
+  }
+  set target [[ord::get_db] findMaster "[lindex $parts 0]$flavour"]
+  if {$target eq "NULL" || [$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]
+      || [pin_shapes $target] ne [pin_shapes $master]} {
+    return 0
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */[$target getName]] 0]
+  if {$lib_cell eq ""} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $lib_cell
+  return 1
+}
+
+proc masters {} {
+  set result [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set result [$inst getName] [[$inst getMaster] getName]
   }
-  return $masters
+  return $result
 }
+set masters_before [masters]
 
-# REPAIR
-remove_fillers
-set pins_before [net_pins]
-set masters_before [cell_masters]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-tee -variable hold_log [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)]
-set hold_buffers 0
-regexp {Inserted ([0-9]+) hold buffers} $hold_log -> hold_buffers
+# Setup: threshold swaps only, with every other move of the repair switched off.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
-# Only new and resized cells move. The others are locked around the legalization.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Slew: the driver of each pin over its limit goes to the fastest flavour.
+# The pins come from the violator list that the electrical report wrote above.
+set slew_swaps 0
+set slew_pins {}
+set source [open $reports/5_eco_before_electrical_violators.rpt]
+set section ""
+foreach line [split [read $source] \n] {
+  if {[regexp {^max (slew|capacitance)} $line -> section]} {
+    continue
+  }
+  if {$section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
   }
 }
-set locations [dict create]
-foreach inst $changed {
-  dict set locations [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires go on every net whose connections changed or whose cells moved.
-set touched [dict create]
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
+close $source
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
   }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+  if {$pin eq ""} {
+    utl::error FLW 65 "slew violator $name is neither a pin nor a port"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL"} {
+      incr slew_swaps [swap_flavour $inst SL]
     }
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [llength $changed] new or resized cells, $hold_buffers hold buffers, [dict size $touched] nets to reroute"
 
-set congestion $reports/5_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $congestion
-
-# FILL AND ROUTE
-set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach flavour {L R SL} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# A rerouted block can stop with DRT-1231 on pins of nets that were not touched. Their wires
-# are removed as well and the router runs once more.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set drt_log ""
-  set failed [catch {
-    tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]
-  } message]
-  if {!$failed} {
+# Hold: along each path that misses hold at the fast corner, combinational cells go one flavour
+# slower, nearest the endpoint first, while the block's worst setup slack stays at zero or more.
+set slower {SL L L R}
+set hold_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0.002]
+  if {![llength $ends]} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$drt_log $message"]
-  if {$attempt == 2 || ![llength $pins]} {
-    utl::error FLW 60 "detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+  foreach path_end $ends {
+    set endpoint [get_full_name [[$path_end path] pin]]
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set parts [flavour_of [[$inst getMaster] getName]]
+      if {![llength $parts] || [lindex $parts 1] eq "R"} {
+        continue
+      }
+      set old [lindex $parts 1]
+      if {![swap_flavour $inst [dict get $slower $old]]} {
+        continue
+      }
+      if {[worst_slack slow max] < 0} {
+        swap_flavour $inst $old
+        continue
+      }
+      incr hold_swaps
+      if {[worst_slack fast min] >= 0} {
+        break
+      }
     }
   }
 }
-set_thread_count $::env(NUM_THREADS)
 
-set violations 0
-regexp {Number of violations = ([0-9]+)} [lindex [regexp -all -inline {Number of violations = [0-9]+} $drt_log] end] -> violations
-global_connect
-if {$violations != 0} {
-  write_db $build/5_eco_violations.odb
-  utl::error FLW 61 "$violations router violations after the ECO, see $reports/5_eco_drc.rpt"
+# Every change must be a swap of flavour.
+set swapped 0
+dict for {name master} [masters] {
+  if {![dict exists $masters_before $name]} {
+    utl::error FLW 62 "the ECO added $name"
+  }
+  set before [dict get $masters_before $name]
+  if {$before ne $master} {
+    if {[lindex [flavour_of $before] 0] eq "" || [lindex [flavour_of $before] 0] ne [lindex [flavour_of $master] 0]} {
+      utl::error FLW 63 "the ECO changed $name from $before to $master, not only its flavour"
+    }
+    incr swapped
+  }
 }
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+  utl::error FLW 64 "the ECO removed cells"
+}
+puts "ECO: $swapped cells swapped to another threshold flavour ($slew_swaps for slew, $hold_swaps for hold), no wire changed"
+
 write_db $build/5_eco.odb
-puts "ECO: routed after [expr {[clock seconds] - $start}] s"
+file copy -force $build/5_eco_before.spef $build/5_eco_after.spef
 
 # REPORTS
-extract $build/5_eco_after.spef
 report_slack_table $reports/5_eco_timing.rpt
 report_routed_electrical $reports/5_eco_electrical.rpt
 report_area $reports/5_eco_area.rpt

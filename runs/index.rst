@@ -68,3 +68,13 @@ area without fill, taps or macros.
      - 107,765
      - 15,742
      - :doc:`005-rerun-with-fixes`
+   * - 006
+     - detailed routing, GDS, full sign-off; RTL freeze
+     - -7.2 / +766.1 (extracted)
+     - -7.2
+     - -1.7 (FF, clk)
+     - 0
+     - 0 (router and deck)
+     - 108,068
+     - 15,601
+     - :doc:`006-first-full-pass`

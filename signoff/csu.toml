@@ -34,6 +34,16 @@ what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch between the hclk flops at the head of scan chain 0 and its first clk flop"
 
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "the slave answers every access with no wait state and an OKAY response, and no register drives read bits 27 to 29 or 31, which read as 0 (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are read and written whole at word addresses, hsize is not decoded, an address phase needs only htrans[1], and no writable register has bits above 15 (interface specification, Registers)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.req_reg", "u_cfg_cdc.ack_reg", "u_status_cdc.req_reg", "u_status_cdc.ack_reg"]

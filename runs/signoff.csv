@@ -1,0 +1,28 @@
+name,figure,value
+csu,bench_cells_per_cycle,2
+csu,bench_idle_end_ns,4217
+csu,bench_idle_start_ns,217.9
+csu,bench_latency_cycles_1,36
+csu,bench_latency_cycles_2,36
+csu,bench_latency_cycles_255,290
+csu,bench_latency_cycles_30,64
+csu,bench_latency_cycles_8,43
+csu,bench_load_end_ns,13021
+csu,bench_load_start_ns,103
+csu,bench_partial_cells_per_cycle,0.499
+csu,bench_partial_end_ns,12631
+csu,bench_partial_start_ns,103
+csu,bench_ready_after_core_reset,13
+csu,cell_area_um2,15600.8
+csu,core_area_um2,44045.6
+csu,die_area_um2,45916.5
+csu,excepted_endpoints,344
+csu,exceptions,11
+csu,hold_slack_ns,-0.001727
+csu,max_delays_ns,1.5
+csu,period_ns,1
+csu,power_mw,48.8571
+csu,setup_slack_ns,-0.007233
+csu,synth_cells,96013
+csu,timed_endpoints,67352
+csu,wire_length_um,687966

@@ -8,12 +8,13 @@ SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](doc/layout.png)
 
-The design is **not signed off**. The RTL passes its testbench and mutant checks. On the trial floorplan
-the design is placed, scan-stitched, clock-tree built and globally routed with no overflow, and meets
-setup and hold after repair on global-route parasitics (run 004). After the fixes that run called for,
-the clock tree meets setup (+0.1 ps) and hold (+5.6 ps) again with far fewer hold buffers (run 005).
-Detailed routing, the GDS and the full sign-off run are not done yet, and the RTL is not frozen. The design synthesizes to 96,261
-cells, about twice the plan's 52,000 (runs/001), so the trial outline is sized from the synthesized area.
+The design is **not signed off**. The first full pass (runs/006) routed the block with no router or DRC
+violation and ran `make signoff` in full: 24 sign-off checks pass, and the misses stand in
+`signoff/pending` (setup -7.2 ps on one endpoint, hold -1.7 ps on three, 25 slew violations, `scan_in[0]`
+without a port buffer, and 194 registers that the `rtl` check finds different). **The RTL is frozen** as of
+run 006; a change now needs a reason from a report, a review or a failing test. The frozen outline,
+259.20 x 172.80 um (44,789.8 um²), is derived in the plan and has not been run yet. The picture above is
+still the placed database of an earlier run.
 
 ## Targets
 
@@ -21,21 +22,21 @@ cells, about twice the plan's 52,000 (runs/001), so the trial outline is sized f
 |---|---|---|---|
 | Sustained throughput | at least 1.8 cells per cycle | 2.00 | testbench `+test=workload` |
 | Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255 | testbench `+test=latency` |
-| Setup at SS, clk 1.0 GHz | no negative slack | +16.2 ps (global route, propagated clocks) | runs/004 |
-| Setup at SS, hclk 400 MHz | no negative slack | +745 ps (global route) | runs/004 |
-| Hold at FF | no negative slack | +9.6 ps clk, +11.1 ps hclk (global route) | runs/004 |
-| Cells | at most 104,000 (specification's ceiling) | 96,261 after synthesis | runs/002 |
-| SLVT share | at most 32% of cells | 16.6% (placed) | runs/002 |
-| Utilization | 53% at the frozen outline | 52.4% after the tree and global route | runs/004 |
+| Setup at SS, clk 1.0 GHz | no negative slack | -7.2 ps, 1 endpoint (extracted) | runs/006 |
+| Setup at SS, hclk 400 MHz | no negative slack | +766.1 ps (extracted) | runs/006 |
+| Hold at FF | no negative slack | -1.7 ps, 3 endpoints (extracted) | runs/006 |
+| Cells | at most 104,000 (specification's ceiling) | 96,013 synthesized, 108,068 placed | runs/006 |
+| SLVT share | at most 32% of cells | 16.0% (final) | runs/006 |
+| Utilization | 53% at the frozen outline | 52.1% on the trial outline (final) | runs/006 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
-| Clock-gated flops | at least 90% | 98.8% (placed) | runs/003 |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| Idle and partial power | at most 15% and 45% of full load | 4.2% and 32.6% of 14.95 mW (synthesized netlist, estimate) | runs/003 |
-| Scan shift | all eight chains shift | 8 chains of 2,032 to 2,033 flops pass | runs/003 |
+| Clock-gated flops | at least 90% | 98.8% (final) | runs/006 |
+| Static IR drop | at most 2% per rail | 1.06% VDD, 1.24% VSS at 48.9 mW | runs/006 |
+| Idle and partial power | at most 15% and 45% of full load | 12.1% and 37.0% (final database) | runs/006 |
+| Scan shift | all eight chains shift | all eight chains pass on the final database | runs/006 |
 | Operand isolation | no operand change on an empty lane | none in 19,074 empty lane-cycles of the partial run | runs/003 |
-| Global route overflow | none | 0 | runs/004 |
-| DRC, LVS, detailed routing, antennas | clean | not run yet | |
+| Global route overflow | none | 0 | runs/006 |
+| DRC, LVS, detailed routing, antennas | clean | 0 router violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | runs/006 |
 
 ## Layout of the repository
 
@@ -103,7 +104,15 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
   the ports.
 - The testbench sees the ports only, so it cannot tell in which bank a block lands. The bank write-queue
   case rests on the cell store's assertion that no queue overflows.
-- The power figures come from the synthesized netlist without clock tree or parasitics, and the SRAM
-  figures from typical-only views: all are estimates until the routed database is measured.
-- The flow repairs hold with the functional SDC, in which `scan_en` is held low, so scan shift paths get
-  no hold repair of their own yet.
+- The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
+- The ECO stage (`flow/eco.tcl`, threshold swaps only) crashes in OpenROAD's global-router callback, and
+  the earlier buffer ECO made the router take up every net again, so `make signoff` takes the final
+  database from detailed routing and the timing and slew misses of run 006 stay open.
+- The `rtl` check finds 194 registers of the split unit different from the RTL; the bench passes on both
+  netlists and `equiv` passes, and the cause is not found yet.
+- The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
+  there, so the chains are repaired too; in shift mode the core tree's extra 150 ps made the three
+  fabric-to-core D pins of the configuration handshake miss hold by up to 180 ps, and their hold is cut in
+  the shift SDC because no D pin is captured while `scan_en` is high. OpenROAD's multi-mode timing could
+  not be used to repair both modes in one session: the shift SDC's port delays collide with the
+  functional ones.
