@@ -4,9 +4,9 @@ Cluster splitting unit: plan
 The cluster splitting unit takes calorimeter cells two per cycle from the clusterer, keeps each open
 cluster as a linked list in a shared buffer, walks every closed cluster twice, and sends one or two
 subcluster records per cluster to the sorter. It is one flat block, ``csu_top``, at 1.0 GHz in ASAP7 with
-four ``fakeram_256x128`` list banks and one ``fakeram7_64x256`` histogram buffer. It was planned at about
-52,000 standard cells and synthesizes to 96,261 at ``MAP_SIDE`` 6 (see Size). The behaviour at the ports
-and registers is given in the interface note.
+four ``fakeram_256x128`` list banks and one ``fakeram7_64x256`` histogram buffer. Its planned size is
+about 96,000 standard cells, the frozen RTL's synthesized size, against a first estimate of 52,000 (see
+Size). The behaviour at the ports and registers is given in the interface note.
 
 Units
 -----
@@ -619,42 +619,42 @@ the products) and must stay at or below 32% of cells, counted on the final netli
 Size
 ----
 
-The plan budgeted about 52,000 cells and 11,700 flops. Synthesis gives about twice the cells and 1.4 times
-the flops, so the planned 52,000 is missed, and the outline follows the synthesized area. The block stays
-under the specification's ceiling of 104,000 cells.
+The planned size is about 96,000 cells with 16,300 flops, by group as below. The first estimate was 52,000
+cells and 11,700 flops. Synthesis of the finished RTL gave about twice that, for the causes listed after
+the table, so the plan now takes the synthesized size of the frozen RTL at ``MAP_SIDE`` 6. The function is
+neither padded nor cut to meet a count. The block stays under the specification's ceiling of 104,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Planned
-     - Synthesized, ``MAP_SIDE`` 8 (run 001)
-     - Synthesized, ``MAP_SIDE`` 6
-   * - cell store (ingest 6,000, free pool 4,500, bank control and write queues 5,500, walkers 4,000)
+     - First estimate
+     - Planned (frozen RTL, ``MAP_SIDE`` 6, run 007)
+     - ``MAP_SIDE`` 8 (run 001)
+   * - cell store (ingest, free pool, bank control and write queues, walkers)
      - 20,000
+     - 40,653
      - 40,692
-     - 40,498
-   * - cluster processing (pass 1 5,000, histogram control 1,500, split decision 7,500, pass 2 11,000,
-       output 1,500)
+   * - cluster processing (pass 1, histogram control, split decision, pass 2, output)
      - 26,500
+     - 56,429
      - 61,955
-     - 56,831
-   * - registers and handshakes
+   * - registers, handshakes and reset
      - 2,000
+     - 1,054
      - 1,036
-     - 1,039
    * - clock gates, resets, repair buffers
      - 3,500
      - gates in the groups
      - gates in the groups
    * - whole block
      - 52,000
+     - 96,018
      - 101,581
-     - 96,261
    * - flip-flops
      - 11,700
-     - 17,147
      - 16,262
+     - 17,147
 
 The group counts are taken in the hierarchy before flattening and include the macros, so they add up to
 more than the whole block, which is counted after flattening. Repair buffers come only with placement.
@@ -669,6 +669,7 @@ The main causes of the size are:
   with wide read multiplexers.
 
 The hit map, its snapshot and the lateral test grow with ``MAP_SIDE`` squared. ``MAP_SIDE`` was therefore
-set to 6 after the first synthesis, the value within 6 to 8 that comes nearest 52,000 cells. Throughput does
+set to 6 after the first synthesis, the bottom of its range of 6 to 8 and the value nearest the first
+estimate. Throughput does
 not depend on it. Hold buffers at the macro inputs (about 4,100 from 816 inputs) and at the port flops, and
 repair buffers, come on top and are part of the growth allowed in the floorplan.

@@ -51,22 +51,5 @@ TIEHI_CELL      = TIEHIx1_ASAP7_75t_$(FLOP_VT) H
 TIELO_CELL      = TIELOx1_ASAP7_75t_$(FLOP_VT) L
 BUFFER_CELL     = BUFx2_ASAP7_75t_$(FLOP_VT) A Y
 
-# PLACEMENT AND ROUTING
-SIGNAL_LAYERS = M2-M7
-CLOCK_LAYERS  = M4-M7
-
-# FLOORPLAN
-# The trial outline is sized from the synthesized area at 53% utilization (runs/002).
-DIE_AREA   = 0 0 262.44 174.96
-CORE_AREA  = 2.16 2.16 260.28 172.80
-MACRO_HALO_X = 1.08
-MACRO_HALO_Y = 1.08
-# The placed database lies before the 8 to 24% of cell growth to routing, so the check allows 6 points.
-UTILIZATION_TARGET    = 53
-UTILIZATION_TOLERANCE = 6
-
-# PLACEMENT
-# The highest local density planned for a region.
-PLACE_DENSITY      = 0.50
-SETUP_SLACK_MARGIN = 20
-HOLD_SLACK_MARGIN  = 10
+# The layout's settings are in flow/layout.mk, so that changing one reruns the layout stages
+# and not synthesis.

@@ -235,12 +235,12 @@ report_slack_table $reports/4_cts_pre_repair_timing.rpt
 
 # REPAIR
 set instances [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # The kit's HB hold buffers are barred from synthesis by the *xp* pattern. Freed for hold repair, one
 # of them replaces several plain buffers on the scan-in pins, which make up most of the hold fixes.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-tee -variable hold_log [list repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)]
+set hold_log [repair_hold $::env(HOLD_SLACK_MARGIN)]
 set hold_buffers 0
 regexp {Inserted ([0-9]+) hold buffers} $hold_log -> hold_buffers
 

@@ -34,9 +34,9 @@ if {$overflow != 0 || [file exists $congestion]} {
 estimate_parasitics -global_routing
 report_slack_table $reports/5_grt_pre_repair_timing.rpt
 set instances [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

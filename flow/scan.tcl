@@ -192,7 +192,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 33 "ports scan_in\[$chain\] and scan_out\[$chain\] are needed"
   }
 
-  set previous [$scan_in getNet]
+  # The RTL leaves scan_in unread, so the port buffering of the placement stage skips it. Each
+  # chain gets its port buffer here, placed at the pin and legalized below.
+  set port_net [$scan_in getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
   set previous_inst ""
   set wire 0
   foreach inst $members {

@@ -53,3 +53,25 @@ proc read_constraints {sdc} {
     utl::error FLW 2 "check_setup on $sdc:\n$setup_log"
   }
 }
+
+# REPAIR MARGINS
+# Hold at the SRAM inputs lost up to 12 ps from global routing to extraction in run 006, more
+# than the registers did, so their clock pins carry extra hold uncertainty while hold is
+# repaired. The value replaces the SDC's own uncertainty on those pins and includes it.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  return $pins
+}
+
+proc repair_hold {margin} {
+  set pins [macro_clock_pins]
+  set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $pins
+  tee -variable log [list repair_timing -hold -hold_margin $margin]
+  unset_clock_uncertainty -hold $pins
+  return $log
+}

@@ -45,9 +45,18 @@ set core_y1 [microns [$core yMax]]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # OUTLINE
+# The outline is frozen at 259.20 x 172.80 um with the core 2.16 um inside it on every side.
 set ratio [expr {double([$die dx]) / [$die dy]}]
 record outline [expr {abs($ratio - 1.5) < 0.0015}] \
   [format "die %.2f x %.2f um, width to height %.4f (3:2)" [microns [$die dx]] [microns [$die dy]] $ratio]
+set frozen_die [list 0 0 [ord::microns_to_dbu 259.20] [ord::microns_to_dbu 172.80]]
+set frozen_core [list [ord::microns_to_dbu 2.16] [ord::microns_to_dbu 2.16] \
+  [ord::microns_to_dbu 257.04] [ord::microns_to_dbu 170.64]]
+set exact [expr {[corners $die] eq [lmap value $frozen_die {expr {round($value)}}]
+  && [corners $core] eq [lmap value $frozen_core {expr {round($value)}}]}]
+record "frozen outline" $exact [format "die %.2f x %.2f um, core %.2f to %.2f by %.2f to %.2f um (frozen: die 259.20 x 172.80, core 2.16 to 257.04 by 2.16 to 170.64)" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core xMin]] [microns [$core xMax]] \
+  [microns [$core yMin]] [microns [$core yMax]]]
 
 # UTILIZATION
 # Standard cells with taps, plus macros, over the core. The tolerance covers the placed

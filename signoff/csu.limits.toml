@@ -74,3 +74,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cells_per_cycle"
 min = 1.8
+
+# OUTLINE
+# Frozen at RTL freeze: a 3:2 die of 259.20 x 172.80 um (core 254.88 x 168.48 um), which the
+# routed cell and macro area of run 006 fills to 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 44789.0
+max = 44790.5

@@ -1,0 +1,32 @@
+# LAYOUT SETTINGS
+# Included by the Makefile after flow/config.mk. Every layout stage counts this file as an input;
+# synthesis does not.
+
+# PLACEMENT AND ROUTING
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS  = M4-M7
+
+# FLOORPLAN
+# The frozen outline (doc/plan.rst, "Frozen outline"): a 3:2 die whose core the routed cell and
+# macro area of run 006 fills to 53%. The trial outline was 262.44 x 174.96 um (runs/002).
+DIE_AREA   = 0 0 259.20 172.80
+CORE_AREA  = 2.16 2.16 257.04 170.64
+MACRO_HALO_X = 1.08
+MACRO_HALO_Y = 1.08
+# The placed database lies before the 8 to 24% of cell growth to routing, so the check allows 6 points.
+UTILIZATION_TARGET    = 53
+UTILIZATION_TOLERANCE = 6
+
+# PLACEMENT
+# The highest local density planned for a region.
+PLACE_DENSITY      = 0.50
+SETUP_SLACK_MARGIN = 20
+HOLD_SLACK_MARGIN  = 10
+
+# REPAIR AFTER THE TREE AND ON GLOBAL ROUTES
+# Extraction read up to 346 ps of slew against the 320 ps limit where the global-route estimate
+# read none (run 006), so slew and capacitance are repaired 20% inside their limits.
+SLEW_MARGIN = 20
+CAP_MARGIN  = 20
+# The SDC's 8 ps of hold uncertainty plus 20 ps, on the SRAM clock pins while hold is repaired.
+MACRO_HOLD_UNCERTAINTY = 28
