@@ -19,7 +19,7 @@ export SLOW_LIB_FILES FAST_LIB_FILES FLOP_LIB_FILE MACRO_LIB_FILES DONT_USE_CELL
 export ABC_SCRIPT ADDER_EXTRA_MAP ABC_DRIVER_CELL ABC_LOAD_FF
 export TIEHI_CELL TIELO_CELL BUFFER_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y UTILIZATION_TARGET UTILIZATION_TOLERANCE
-export PLACE_DENSITY SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN MACRO_HOLD_UNCERTAINTY
+export PLACE_DENSITY SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN MACRO_HOLD_UNCERTAINTY GRT_HOLD_MARGIN
 
 YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
@@ -141,8 +141,14 @@ cts: $(BUILD_DIR)/4_cts.odb
 ROUTE_THREADS = 8
 ROUTE_STAMP = $(LAYOUT_STAMP) ROUTE_THREADS=$(ROUTE_THREADS)
 
+# Extraction read hold 9 ps worse than the global routes did at the scan and port flops, and
+# setup 6 ps worse (run 007a), so hold is repaired to 15 ps on global routes. Settings of this
+# stage alone count only from here on.
+GRT_HOLD_MARGIN = 15
+GRT_STAMP = $(LAYOUT_STAMP) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
+
 $(STAMPS)/grt.inputs: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(BACK_END_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_grt.odb,$(LAYOUT_STAMP))
+	$(call stamp,$(BUILD_DIR)/5_grt.odb,$(GRT_STAMP))
 
 $(BUILD_DIR)/5_grt.odb: $(STAMPS)/grt.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -179,9 +185,7 @@ eco: $(BUILD_DIR)/5_eco.odb
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-# The ECO stage crashed in OpenROAD (signal 11 in the global router's callback on a cell swap,
-# run 006), so the final database is taken from detailed routing until it runs.
-FINAL_INPUT = $(BUILD_DIR)/5_route.odb
+FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -204,21 +208,25 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final.inputs
 final: $(BUILD_DIR)/final.odb
 
 # HAND-OFF VIEWS
+# Each Liberty model and each mode's stand-alone SDC is written in a session of its own, and
+# every view is read back before the target ends. A view that cannot be read fails the target.
 VIEWS = $(BUILD_DIR)/views
 
-$(STAMPS)/views.inputs: $(BUILD_DIR)/final.odb flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(STAMPS)/views.inputs: $(BUILD_DIR)/final.odb flow/views.tcl scripts/check_views.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,$(VIEWS)/$(TOP)_slow.lib,$(OPENROAD_VERSION))
 
 $(VIEWS)/$(TOP)_slow.lib: $(STAMPS)/views.inputs
 	@mkdir -p $(LOGS) $(VIEWS)
-	for corner in fast slow; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
-	  cp $(BUILD_DIR)/final_$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
+	for view in slow fast func shift; do \
+	  VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$view.log || exit 1; \
 	done
+	for corner in slow fast; do cp $(BUILD_DIR)/final_$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; done
 	cp $(BUILD_DIR)/final.gds $(VIEWS)/$(TOP).gds
 	cp $(BUILD_DIR)/final.lef $(VIEWS)/$(TOP).lef
 	cp $(BUILD_DIR)/final.v $(VIEWS)/$(TOP).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	for check in func shift block; do \
+	  CHECK_VIEW=$$check $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/7_check_views_$$check.log || exit 1; \
+	done
 	$(finish)
 
 views: $(VIEWS)/$(TOP)_slow.lib
@@ -244,7 +252,8 @@ signoff: $(BUILD_DIR)/final.odb
 	  case $$check in \
 	    reset_xcheck) arguments="$(BUILD_DIR)/final.v" ;; \
 	    scan_shift) arguments="$(BUILD_DIR)/final.odb" ;; \
-	    power_report) arguments="$(BUILD_DIR)/final.odb" ;; \
+	    power_report) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef" ;; \
+	    operand_isolation) arguments="$(BUILD_DIR)/final.v" ;; \
 	    *) arguments="" ;; \
 	  esac; \
 	  echo "CHECK $$check"; \

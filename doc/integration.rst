@@ -2,12 +2,94 @@ Integration notes
 =================
 
 The cluster splitting unit is delivered as one flat hard block, ``csu_top``, in ASAP7 at 1.0 GHz. The
-trigger processor uses six instances, one per 60-degree endcap sector. The behaviour at the ports and
-registers is specified in the interface note, and the floorplan and budgets in the plan.
+trigger processor uses six instances, one per 60-degree endcap sector. What is seen at the ports and
+registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
-The trial outline is 262.44 x 174.96 um. It is sized from the synthesized area, which is about twice the
-planned cell count, and the frozen outline follows at RTL freeze. The pin ranges on each edge are given in
-the plan's pin table.
+Every view is built by ``make views`` from the final routed database of the checkout and read back once
+before the target ends. Figures marked *release run* are filled in from that run's reports, which are
+named with each of them.
+
+Outline and pins
+----------------
+
+The die is 259.20 x 172.80 um (44,789.8 um²) at 3:2, with its origin at the lower left and the core
+2.16 um inside every edge. The five SRAM macros sit flush with the north core edge, and no pin is placed
+on the north edge. Pins are 0.1 um deep on their routing tracks, and the LEF gives each exact position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um, die)
+   * - west
+     - M4
+     - ``cell_valid`` (lowest), ``cell_data[99:0]``, ``cell_ready`` (highest)
+     - 102
+     - y 19.01 to 153.79
+   * - east
+     - M4
+     - ``sub_valid``, ``sub_ready``, ``sub_data[215:0]``
+     - 218
+     - y 6.14 to 120.10
+   * - south
+     - M5
+     - AHB-Lite slave, ``hclk`` (x 27.26), ``hresetn`` (x 28.22)
+     - 88
+     - x 8.16 to 91.34
+   * - south
+     - M5
+     - ``clk``, ``rst_n``
+     - 2
+     - x 129.60 and 131.57
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - x 155.09 to 231.55
+
+The spans are those of the frozen-outline floorplan. The LEF read-back of the release run prints them
+again in ``reports/7_views_block.rpt`` (*release run*).
+
+The chip must keep the clusterer close to the west edge and the sorter close to the east edge, because
+the cell stream leaves the block only about 320 ps of its cycle (see Ports and budgets).
+
+Power grid and IR drop
+----------------------
+
+The block's supplies come out as M9 pins. Each net has vertical straps 1.6 um wide at a 12.0 um pitch over
+the core height (y 2.15 to 170.65 um). VSS straps start at x = 3.36 um and VDD straps at x = 9.36 um, which
+gives 22 VSS and 21 VDD straps. Below them the grid has an M8 mesh, straps on M7, M6 and M5, and rails on
+M1 and M2. The top connects its supply to the M9 straps. The LEF obstructs M1 to M9 over the whole
+block, so no chip signal may route over it.
+
+The IR analysis feeds each rail through bumps on a 50 um pitch, staggered by 25 um between the rails:
+
+- VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, counted where the whole
+  16 um pad lies inside the die, which gives 15 bumps a rail on this outline.
+- Each bump is modelled as the M9 strap segments of its net under its pad, with five feed points 4 um apart
+  along each segment.
+
+A chip with a different bump plan over the block needs a new IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop, block only
+     - At a power of
+   * - VDD
+     - *release run*, sign-off ``ir``
+     - *release run*, sign-off ``ir``
+   * - VSS
+     - *release run*, sign-off ``ir``
+     - *release run*, sign-off ``ir``
+
+The specification's 2% per rail (14 mV of 0.7 V) is met by the block alone, fed at its M9 pins as above.
+The chip's own drop to those pins adds to the block's, so the chip must keep its share to what the 2%
+leaves.
 
 Clocks
 ------
@@ -19,14 +101,26 @@ Clocks
      - Function mode
      - Shift mode
      - Setup uncertainty assumed
+     - Mean arrival at the registers, SS
+     - Mean arrival at the registers, FF
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
      - 30 ps
+     - *release run*, ``csu_func.sdc``
+     - *release run*, ``csu_func.sdc``
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 75 ps
+     - *release run*, ``csu_func.sdc``
+     - *release run*, ``csu_func.sdc``
+
+The mean arrival is the insertion delay that the top must balance. The block's registers see each clock on
+average that long after its pin, so the chip clock must reach ``clk`` that much earlier than it reaches the
+clusterer's and the sorter's registers, and ``hclk`` that much earlier than the AHB master's. The skew
+inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``
+(*release run*).
 
 The two clocks need no phase or frequency relation. Every crossing between them is inside the block (the
 configuration and status handshakes). The block's constraints bound those paths to 1 ns without clock
@@ -58,98 +152,168 @@ Ports and budgets
      - 1.25 ns each way on ``hclk``
      - registered address phase, no wait states
 
-The clusterer drives its lane mux unregistered to save a cycle of its own latency. Its 650 ps includes
-that mux and the wire to the west pins, which leaves the block about 320 ps, enough only to capture. The
-chip must keep the clusterer close to the west edge. ``cell_ready`` reaches the pin within 350 ps of the
-edge, which leaves the clusterer 650 ps. The sorter may drive ``sub_ready`` from logic within its 450 ps.
-Clocks, resets and scan are on the south edge. All minimum delays are taken as 0.
+Every budget counts from the mean arrival of its clock at the block's registers, at each corner. All
+minimum delays are 0. The clusterer drives its lane mux unregistered to save a cycle of its own latency, and
+its 650 ps includes that mux and the wire to the west pins. This leaves the block about 320 ps, enough only
+to capture. The sorter may drive ``sub_ready`` from logic within its 450 ps.
+
+In the delivered SDC each port delay is written against one register clock pin, the one nearest the mean
+arrival at both corners, as ``-reference_pin``. A comment above each clock's ports names the pin and gives
+the mean arrival at SS and FF. The timer counts from that pin's late arrival for setup and its early
+arrival for hold, which is slightly more pessimistic than the mean. With the Liberty models the block's
+registers are hidden, so a chip SDC gives each budget against the clock at the block pin instead. At a
+corner with mean arrival L, the inputs arrive by 650 + L ps (``sub_ready`` 450 + L ps, AHB 1250 + L ps) and
+no earlier than L. The outputs are used 650 - L ps (records 450 - L ps, AHB 1250 - L ps) before the next
+edge and must stay valid for L ps after it.
 
 The AHB window is 4 KB (``haddr[11:0]``). The chip decoder asserts ``hsel`` for it. Every access completes
-with no wait state and an OKAY response, and ``hsize`` is not decoded.
+with no wait state and an OKAY response, and ``hsize`` is not decoded. ``hreadyout``, ``hresp`` and
+``hrdata`` bits 27 to 29 and 31 are constant, and ``haddr[1:0]``, ``htrans[0]``, ``hsize`` and
+``hwdata[31:16]`` are not read, so these ports have no timing arcs.
+
+Resets and configuration
+------------------------
+
+Each reset may be asserted alone, and each clock must run while its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After it ends
+   * - ``rst_n`` alone
+     - It is asynchronous at the pin and passes three flops, so the core enters and leaves reset on the
+       third ``clk`` edge. It must stay low for at least 8 ``clk`` cycles. ``cell_ready`` and
+       ``sub_valid`` are low, and the open clusters, the clusters in flight and the counters are lost. AHB
+       accesses complete as usual.
+     - The core takes the register values on the next handshake round, and ``cell_ready`` rises once they
+       have arrived (about 20 ``clk`` cycles with ``CTRL.enable`` set).
+   * - ``hresetn`` alone
+     - It is synchronous to ``hclk`` and acts on the first edge. The registers take their reset values,
+       accesses are ignored and read 0, and the core goes on with its last configuration.
+     - The reset values are sent to the core, which uses them from the next cluster entering pass 1, so
+       software must write its settings again. An access in the first ``hclk`` cycle is served.
+
+Neither reset alone causes a false configuration or status transfer. We power up as follows:
+
+#. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low.
+#. Release ``hresetn`` synchronously to ``hclk``.
+#. Read ``ID`` (0x4353_5501) and ``PARAM``, and write ``THRESHOLD``, ``VALLEY``, ``MAP_SHIFT``,
+   ``IDLE_LIMIT``, ``LAT_MIN`` and ``CTRL``. Accesses complete while ``rst_n`` is still low.
+#. Release ``rst_n``.
+
+In this order the first cluster is processed under the programmed settings. If ``rst_n`` is released first,
+the core starts with the reset values, and a later write applies from some cluster onward within 40
+``clk`` cycles. ``MAP_SIDE`` is fixed at 6 in the delivered netlist and reads back in ``PARAM``.
 
 Scan
 ----
 
-``scan_en`` selects the shift mode and is low in function mode. It also enables every clock gate during
-shift. There are eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``), stitched after placement. On the
-placed database they hold 2,032 to 2,033 flops, and the final lengths come with the final netlist. Chain 0
-starts with the ``hclk`` flops behind a lockup latch. Both clocks must be pulsed during shift.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by placement.
 
-The scan flops have only an inverting output, so every stage inverts. A chain of odd length returns its
-scan input inverted, and the patterns must allow for it.
+.. list-table::
+   :header-rows: 1
 
-Parameter
----------
+   * - Chain
+     - Flops
+     - Scan input clock
+     - Output
+   * - 0
+     - *release run*, ``reports/scan_chains.rpt``
+     - ``hclk``, then ``clk`` after the lockup latch
+     - inverted (odd length)
+   * - 1 to 5
+     - *release run*, ``reports/scan_chains.rpt``
+     - ``clk``
+     - inverted (odd length)
+   * - 6 and 7
+     - *release run*, ``reports/scan_chains.rpt``
+     - ``clk``
+     - as shifted in (even length)
 
-``MAP_SIDE`` (6 to 8) sets the side of the hit map. It was set to 6 after the first synthesis, is fixed at 6
-in the delivered netlist, and reads back in the ``PARAM`` register.
+The frozen-outline stitch gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all),
+and the release run confirms them. Every stage inverts, because the scan flops have only a QN output, so
+the parity in the table follows from the length and the patterns must allow for it.
 
-Power-up and configuration
---------------------------
+- Chain 0 starts with the 205 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
+  ``hclk``, open while it is low, follows the last of them, and ``clk`` flops make up the rest of the chain.
+- ``scan_en`` must be held high for the whole shift, from before the first shift edge to after the last.
+  It also opens every clock gate, and the shift mode is timed with it constant at 1.
+- Both clocks are pulsed during shift, at 100 MHz from one tester clock. The shift constraints time them as
+  one clock.
+- ``scan_en`` is low in function mode.
 
-#. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low. Both resets act only on clock edges.
-   ``rst_n`` must stay low for at least four ``clk`` cycles, because it passes three flops before it acts.
-#. Release ``hresetn`` synchronously to ``hclk``. An access in the first ``hclk`` cycle after it is served.
-#. Read ``ID`` (0x4353_5501) and ``PARAM``. Write ``THRESHOLD``, ``VALLEY``, ``MAP_SHIFT``,
-   ``IDLE_LIMIT``, ``LAT_MIN`` and ``CTRL``. Accesses complete while ``rst_n`` is still low.
-#. Release ``rst_n``. The core takes the register set on the next handshake round, and ``cell_ready``
-   rises about 20 ``clk`` cycles later if ``CTRL.enable`` is set.
+Timing views and corners
+------------------------
 
-In this order the first cluster is processed under the programmed settings. If ``rst_n`` is released
-first, the core starts with the reset values, and a later write applies from some cluster onward within 40
-``clk`` cycles.
-
-A ``rst_n`` alone loses the open clusters, the clusters in flight and the counters, and the core then takes
-the current register values again. A ``hresetn`` alone returns the registers to their reset values, which
-the core adopts from the next cluster after the following round, so software must write its settings again.
-
-Hand-off views
---------------
-
-``make views`` builds the views in ``build/csu/views/`` from the final routed database of the checkout,
-and ``make signoff`` signs off the same database. None of the views is kept in the repository. The Liberty
-models are written in the function mode. The SRAM macros have no layout in the kit and stay empty in the
-GDS.
+Timing closes at SS (0.63 V, 100 C) with 5% OCV, and hold is also checked at FF. ASAP7 has one set of
+extraction rules, so the SS and FF parasitics are the same extraction. None of the views is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Path
-   * - GDS
-     - ``build/csu/views/csu_top.gds``
-   * - LEF abstract
-     - ``build/csu/views/csu_top.lef``
+     - File in ``build/csu/views/``
+     - Read back by
+   * - layout
+     - ``csu_top.gds``
+     - KLayout: top cell and outline against the frozen die
+   * - abstract
+     - ``csu_top.lef``
+     - OpenROAD: size, pin sides and layers against the floorplan, supply straps
    * - Liberty timing model, SS and FF
-     - ``build/csu/views/csu_top_slow.lib``, ``build/csu/views/csu_top_fast.lib``
+     - ``csu_top_slow.lib``, ``csu_top_fast.lib``
+     - OpenSTA: ports against the LEF, arcs against the port budgets in a wrapper
    * - netlist
-     - ``build/csu/views/csu_top.v``
+     - ``csu_top.v``
+     - OpenROAD: links against the kit, cell count against the final database
    * - parasitics, SS and FF
-     - ``build/csu/views/csu_top_slow.spef``, ``build/csu/views/csu_top_fast.spef``
+     - ``csu_top_slow.spef``, ``csu_top_fast.spef``
+     - OpenSTA: every loaded driver annotated
    * - constraints, function and shift modes
-     - ``build/csu/views/csu_func.sdc``, ``build/csu/views/csu_shift.sdc``
+     - ``csu_func.sdc``, ``csu_shift.sdc``
+     - OpenSTA: read alone on the netlist and parasitics, with no warning
 
-Estimates
----------
+The read-back results are in ``reports/7_views_*.rpt``, and a view that cannot be read makes ``make views``
+fail. The delivered SDC sources nothing, and differs from the block's own SDC only in its port delays and in
+propagating the clocks unconditionally.
 
-The SRAM macros come with typical-only timing and power views. At the SS and FF corners their timing arcs
-are derated by 10%, late for setup and early for hold, so clock to output is taken as 240 ps instead of
-218 ps in the setup checks. Every path through a macro in the Liberty model and the timing reports rests on
-that assumption. The IR analysis adds 2 mW to each list bank and 1.5 mW to the histogram buffer on top of
-their Liberty power, which are estimates, so the IR drop and the power reports are estimates too.
+The Liberty models are written in function mode, each in a session that loads only its own corner, from
+the functional SDC without driving cells. Note the following limits of the models:
 
-The IR analysis also assumes the bump array over the block that the plan's power grid section gives. A chip
-with a different bump plan over the block needs a new IR analysis.
+- Each output has one clock-to-output arc, taken from the longest path at that corner, so hold at an output
+  is optimistic in the fast model. Hold should be signed off flat, with the netlist and SPEF.
+- The input setup and hold arcs are single values, taken at the ideal input slew.
+- The clock pins carry the tree's shortest and longest insertion as clock tree paths, not the mean.
+- ``VDD`` and ``VSS`` appear as plain inputs without arcs.
 
-Known limits
-------------
+SRAM assumptions
+----------------
 
-- At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and
-  counted in ``NO_SLOT``.
+The SRAM macros come with typical-only timing and power views, and the kit has no layout for them, so they
+stay empty in the GDS. At the SS and FF corners their timing arcs are derated by 10%, late for setup and
+early for hold, so clock to output is taken as 240 ps instead of 218 ps in the setup checks. Every path
+through a macro in the Liberty models and the timing reports rests on that assumption. The IR analysis adds
+2 mW to each list bank and 1.5 mW to the histogram buffer on top of their Liberty power. The IR drop and the
+SRAM part of every power figure are therefore estimates.
+
+Known weaknesses
+----------------
+
+- The block is not signed off. The open sign-off items and their best figures are listed in
+  ``signoff/pending`` of the release (*release run*).
+- The sign-off ``rtl`` check finds 194 registers of the split unit that differ from the RTL in its random
+  runs (run 006). The bench passes on the final netlist and equivalence passes, and the cause is not found
+  yet.
+- At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted
+  in ``NO_SLOT``.
 - A long run of clusters under 16 cells slows once the 16-deep queues fill, because the histogram port
   takes eight cycles per cluster. A run of 8-cell clusters falls to one cell per cycle.
 - A cluster closed by the idle limit may leave in any order against other clusters' records.
 - A configuration write gives no sign of when the core has taken it.
 - The status counters are 16 bits, saturating, cleared only by ``rst_n``, and up to about 40 ``hclk``
   cycles old when read.
-- The block is not yet signed off. The figures in the plan are planned until the runs replace them.
+- In shift mode the fabric-to-core D pins of the configuration handshake have no hold check, because no D
+  pin is captured while ``scan_en`` is high.

@@ -5,7 +5,7 @@ The cluster splitting unit takes calorimeter cells two per cycle from the cluste
 cluster as a linked list in a shared buffer, walks every closed cluster twice, and sends one or two
 subcluster records per cluster to the sorter. It is one flat block, ``csu_top``, at 1.0 GHz in ASAP7 with
 four ``fakeram_256x128`` list banks and one ``fakeram7_64x256`` histogram buffer. Its planned size is
-about 96,000 standard cells, the frozen RTL's synthesized size, against a first estimate of 52,000 (see
+about 97,000 standard cells, the frozen RTL's synthesized size, against a first estimate of 52,000 (see
 Size). The behaviour at the ports and registers is given in the interface note.
 
 Units
@@ -619,7 +619,7 @@ the products) and must stay at or below 32% of cells, counted on the final netli
 Size
 ----
 
-The planned size is about 96,000 cells with 16,300 flops, by group as below. The first estimate was 52,000
+The planned size is about 97,000 cells with 16,300 flops, by group as below. The first estimate was 52,000
 cells and 11,700 flops. Synthesis of the finished RTL gave about twice that, for the causes listed after
 the table, so the plan now takes the synthesized size of the frozen RTL at ``MAP_SIDE`` 6. The function is
 neither padded nor cut to meet a count. The block stays under the specification's ceiling of 104,000 cells.
@@ -629,15 +629,15 @@ neither padded nor cut to meet a count. The block stays under the specification'
 
    * - Group
      - First estimate
-     - Planned (frozen RTL, ``MAP_SIDE`` 6, run 007)
+     - Planned (frozen RTL, ``MAP_SIDE`` 6, run 008)
      - ``MAP_SIDE`` 8 (run 001)
    * - cell store (ingest, free pool, bank control and write queues, walkers)
      - 20,000
-     - 40,653
+     - 40,698
      - 40,692
    * - cluster processing (pass 1, histogram control, split decision, pass 2, output)
      - 26,500
-     - 56,429
+     - 57,033
      - 61,955
    * - registers, handshakes and reset
      - 2,000
@@ -649,7 +649,7 @@ neither padded nor cut to meet a count. The block stays under the specification'
      - gates in the groups
    * - whole block
      - 52,000
-     - 96,018
+     - 96,668
      - 101,581
    * - flip-flops
      - 11,700

@@ -17,13 +17,35 @@ dict for {layer ohms} $cut_ohms {
 }
 define_process_corner -ext_model_index 0 X
 
+# Extraction reorders every wire it reads and drops the detailed router's patches. Each net's
+# wiring is therefore copied aside first and put back once the parasitics are read, and the
+# extracted RC network is removed from the database again.
 proc extract {spef} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend kept $net $copy
+    }
+  }
+
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+
+  foreach {net copy} $kept {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+  $block destroyParasitics [$block getNets]
 }
+
 extract $build/5_eco_before.spef
 report_slack_table $reports/5_eco_before_timing.rpt
 set electrical_before [report_routed_electrical $reports/5_eco_before_electrical.rpt]
@@ -31,7 +53,7 @@ set electrical_before [report_routed_electrical $reports/5_eco_before_electrical
 # The ECO runs only where sign-off would fail: a negative slack at either corner or an
 # electrical violation.
 proc worst_slack {corner check} {
-  set worst [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1]
+  set worst [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack]
   if {![llength $worst]} {
     return 1e9
   }
@@ -50,16 +72,9 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   exit
 }
 
-# THRESHOLD SWAPS
-# Rerouting the block after new buffers made the router take up every net again (2.7 million
-# markers in its first pass, run 006), so this ECO changes no wire. It only swaps cells among
-# the kit's three threshold flavours, whose layouts differ in the implant alone: the same size
-# and the same pin shapes, which each swap checks.
-proc flavour_of {name} {
-  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
-    return [list $stem $flavour]
-  }
-  return {}
+# STATE BEFORE THE EDITS
+proc is_fill {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"}]
 }
 
 proc pin_shapes {master} {
@@ -73,6 +88,68 @@ proc pin_shapes {master} {
     }
   }
   return [lsort $shapes]
+}
+
+# An instance keeps its pins if its master is unchanged or has the same size and pin shapes.
+proc same_pins {inst master_name} {
+  set master [$inst getMaster]
+  if {[$master getName] eq $master_name} {
+    return 1
+  }
+  set old [[ord::get_db] findMaster $master_name]
+  return [expr {[$master getWidth] == [$old getWidth] && [pin_shapes $master] eq [pin_shapes $old]}]
+}
+
+proc cells {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_fill [$inst getMaster]]} {
+      dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $result
+}
+
+proc fill {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill [$inst getMaster]]} {
+      dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $result
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [cells]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# THRESHOLD SWAPS
+# The kit's three flavours of a cell differ in the implant alone, with the same size and pin
+# shapes, which each swap checks, so a swap needs no new wire. Swaps are made without the
+# resizer's repair commands, because those call the global router back on every swap, and with
+# no routing state in the session that call crashed (signal 11 in GlobalRouter::addDirtyNet,
+# run 006). The extracted parasitics stay valid across a swap.
+proc flavour_of {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
+    return [list $stem $flavour]
+  }
+  return {}
 }
 
 # Swaps an instance to another flavour. Returns 1 if it was swapped.
@@ -95,18 +172,89 @@ proc swap_flavour {inst flavour} {
   return 1
 }
 
-proc masters {} {
-  set result [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set result [$inst getName] [[$inst getMaster] getName]
+# A path also runs through the clock tree, which stays as it is.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc endpoint_slack {endpoint corner check} {
+  set object [get_pins -quiet $endpoint]
+  if {$object eq ""} {
+    set object [get_ports -quiet $endpoint]
+  }
+  set worst [find_timing_paths -to $object -scenes $corner -path_delay $check -group_path_count 1]
+  if {![llength $worst]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $worst 0] slack]]
+}
+
+# Failing endpoints, each with the cells of its worst path, nearest the endpoint first (the
+# order in which the path lists its pins). Path ends are invalid after the next timing update,
+# so every name is read out at once.
+proc failing_paths {corner check} {
+  set result {}
+  foreach path_end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set path [$path_end path]
+    set names {}
+    foreach pin [$path pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_property $pin direction] eq "output"} {
+        lappend names [get_full_name $cell]
+      }
+    }
+    lappend result [get_full_name [$path pin]] $names
   }
   return $result
 }
-set masters_before [masters]
 
-# Setup: threshold swaps only, with every other move of the repair switched off.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+# Moves cells one flavour along steps until each endpoint passes. A swap stays only if the
+# endpoint gains and the other check's worst slack falls no lower than the floor.
+proc swap_along_paths {corner check steps guard_corner guard_check} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 0} {$round < 2} {incr round} {
+    set paths [failing_paths $corner $check]
+    if {![llength $paths]} {
+      break
+    }
+    set floor [expr {min(0.0, [worst_slack $guard_corner $guard_check])}]
+    foreach {endpoint names} $paths {
+      set slack [endpoint_slack $endpoint $corner $check]
+      foreach name $names {
+        if {$slack >= 0} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
+          continue
+        }
+        set old [lindex [flavour_of [[$inst getMaster] getName]] 1]
+        if {$old eq "" || ![dict exists $steps $old] || ![swap_flavour $inst [dict get $steps $old]]} {
+          continue
+        }
+        set gained [endpoint_slack $endpoint $corner $check]
+        if {$gained <= $slack || [worst_slack $guard_corner $guard_check] < $floor} {
+          swap_flavour $inst $old
+          continue
+        }
+        set slack $gained
+        incr swaps
+      }
+    }
+  }
+  return $swaps
+}
+
+# Setup: one flavour faster, guarded by hold at the fast corner.
+set setup_swaps [swap_along_paths slow max {R L L SL} fast min]
 
 # Slew: the driver of each pin over its limit goes to the fastest flavour.
 # The pins come from the violator list that the electrical report wrote above.
@@ -139,67 +287,163 @@ foreach name $slew_pins {
   }
 }
 
-# Hold: along each path that misses hold at the fast corner, combinational cells go one flavour
-# slower, nearest the endpoint first, while the block's worst setup slack stays at zero or more.
-set slower {SL L L R}
-set hold_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max 0.002]
-  if {![llength $ends]} {
-    break
+# Hold: one flavour slower, guarded by setup at the slow corner.
+set hold_swaps [swap_along_paths fast min {SL L L R} slow max]
+puts "ECO: $setup_swaps threshold swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
+
+# BUFFERS
+# Only what the swaps left: a hold miss or an electrical violation.
+set hold_left [worst_slack fast min]
+set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: after swaps, setup [format %.1f [worst_slack slow max]] ps, hold [format %.1f $hold_left] ps,\
+  $electrical_left slew and capacitance violations"
+set rerouted 0
+if {$hold_left < 0 || $electrical_left > 0} {
+  # Fill and decap come out so that new and resized cells have room, and go back as the route
+  # stage placed them. The filler placer gives every gap that the ECO left alone the same cells
+  # as before, so only the fill around new and moved cells changes.
+  set fill_before [fill]
+  remove_fillers
+
+  # The resizer's moves call the global router back, which needs an open incremental window.
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+
+  # The resizer warns that it has no estimated parasitics (EST-0027), since they come from the
+  # SPEF. New nets are timed without wire until the extraction after routing.
+  if {$electrical_left > 0} {
+    repair_design -slew_margin 5 -cap_margin 5
   }
-  foreach path_end $ends {
-    set endpoint [get_full_name [[$path_end path] pin]]
-    foreach pin [lreverse [[$path_end path] pins]] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set parts [flavour_of [[$inst getMaster] getName]]
-      if {![llength $parts] || [lindex $parts 1] eq "R"} {
-        continue
-      }
-      set old [lindex $parts 1]
-      if {![swap_flavour $inst [dict get $slower $old]]} {
-        continue
-      }
-      if {[worst_slack slow max] < 0} {
-        swap_flavour $inst $old
-        continue
-      }
-      incr hold_swaps
-      if {[worst_slack fast min] >= 0} {
-        break
-      }
+  if {$hold_left < 0} {
+    repair_timing -hold -hold_margin 5
+  }
+
+  # Legalize with every unchanged cell locked, so that only new and resized cells move.
+  set status {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [same_pins $inst [lindex [dict get $cells_before $name] 0]]} {
+      lappend status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  foreach {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+
+  # New cells, moved cells and cells whose pins differ from before
+  set changed [dict create]
+  dict for {name state} [cells] {
+    if {![dict exists $cells_before $name]} {
+      dict set changed $name 1
+      continue
+    }
+    set before [dict get $cells_before $name]
+    if {[lrange $before 1 2] ne [lrange $state 1 2] || ![same_pins [$block findInst $name] [lindex $before 0]]} {
+      dict set changed $name 1
+    }
+  }
+
+  set fill_cells {}
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach flavour {L R SL} {
+      lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      utl::error FLW 68 "check_power_grid failed on $net after the ECO: $message"
+    }
+  }
+  set fill_after [fill]
+  set refilled 0
+  dict for {name state} $fill_after {
+    if {![dict exists $fill_before $name] || [dict get $fill_before $name] ne $state} {
+      incr refilled
+    }
+  }
+  puts "ECO: [dict size $changed] cells added or moved, $refilled fill cells placed anew"
+
+  # A net whose pins changed or moved loses its wire, and the router connects it again.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets to route again"
+  global_route -end_incremental
 }
 
-# Every change must be a swap of flavour.
-set swapped 0
-dict for {name master} [masters] {
-  if {![dict exists $masters_before $name]} {
-    utl::error FLW 62 "the ECO added $name"
+# DETAILED ROUTE
+if {$rerouted > 0} {
+  set_thread_count $::env(ROUTE_THREADS)
+  tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]
+  set_thread_count $::env(NUM_THREADS)
+  set counts [regexp -all -inline {Number of violations = [0-9]+} $drt_log]
+  if {![llength $counts]} {
+    utl::error FLW 67 "the detailed router reported no violation count"
   }
-  set before [dict get $masters_before $name]
-  if {$before ne $master} {
-    if {[lindex [flavour_of $before] 0] eq "" || [lindex [flavour_of $before] 0] ne [lindex [flavour_of $master] 0]} {
-      utl::error FLW 63 "the ECO changed $name from $before to $master, not only its flavour"
-    }
+  puts "ECO: router violations by pass: [join [regexp -all -inline {[0-9]+} [join $counts]] {, }]"
+  regexp {([0-9]+)$} [lindex $counts end] -> violations
+  if {$violations != 0} {
+    write_db $build/5_eco_violations.odb
+    utl::error FLW 66 "$violations router violations after the ECO, see $reports/5_eco_drc.rpt"
+  }
+
+  # New and rerouted wires differ from the resizer's estimates, so the swaps run once more on
+  # extracted parasitics. They change no wire, and the extraction stays valid.
+  extract $build/5_eco_after.spef
+  set setup_swaps [swap_along_paths slow max {R L L SL} fast min]
+  set hold_swaps [swap_along_paths fast min {SL L L R} slow max]
+  puts "ECO: after routing, $setup_swaps threshold swaps for setup, $hold_swaps for hold"
+} else {
+  file copy -force $build/5_eco_before.spef $build/5_eco_after.spef
+}
+
+# CHANGES
+set swapped 0
+set added 0
+set cells_after [cells]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
     incr swapped
   }
 }
-if {[dict size $masters_before] != [llength [$block getInsts]]} {
-  utl::error FLW 64 "the ECO removed cells"
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    utl::error FLW 64 "the ECO removed $name"
+  }
 }
-puts "ECO: $swapped cells swapped to another threshold flavour ($slew_swaps for slew, $hold_swaps for hold), no wire changed"
+puts "ECO: $swapped cells changed master, $added cells added, $rerouted nets routed again"
 
 write_db $build/5_eco.odb
-file copy -force $build/5_eco_before.spef $build/5_eco_after.spef
 
 # REPORTS
 report_slack_table $reports/5_eco_timing.rpt

@@ -106,26 +106,63 @@ if {[llength $problems]} {
 set flop_total [expr {[llength $clk_flops] + [llength $hclk_flops]}]
 puts "SCAN: [llength $clk_flops] clk flops, [llength $hclk_flops] hclk flops"
 
-# ORDER BY PLACEMENT
-# One Hilbert curve over the core, cut into eight runs of flops, keeps each chain in a
-# compact region. The curve starts in the south-west, next to the fabric registers.
+# ORDER BY CLOCK GATE AND PLACEMENT
+# A hop between registers of different clock gates crosses two branches of the tree. In run 007
+# such hops took 6,749 of the 6,877 hold fixes on scan inputs, and hops under one leaf buffer
+# took none. The chains follow one Hilbert curve over the core, which starts in the south-west
+# next to the fabric registers. The curve is cut into tiles of about 16 um, and within a tile a
+# chain takes the registers of one clock gate before those of the next. That gives about 1,340
+# gate changes for 51 mm of chain wire. Whole gates without tiles would give about 250 changes
+# but 66 mm of wire, and the plain curve gave 8,200 changes and 29 mm.
 set core [$block getCoreArea]
 set order 10
 set side [expr {max([$core dx], [$core dy])}]
 set grid [expr {double($side) / (1 << $order)}]
-proc curve_order {insts} {
+set tile 4096 ;# 64 x 64 curve steps, a tile of about 16 um
+proc curve_index {x y} {
   global core order grid
-  set keyed {}
+  set x [expr {min((1 << $order) - 1, max(0, int(($x - [$core xMin]) / $grid)))}]
+  set y [expr {min((1 << $order) - 1, max(0, int(($y - [$core yMin]) / $grid)))}]
+  return [hilbert_index $order $x $y]
+}
+
+proc clock_gate_of {inst} {
+  lassign [driver_of [[$inst findITerm CLK] getNet]] kind driver
+  if {$kind eq "inst" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+
+proc curve_order {insts} {
+  global tile
+  set members [dict create]
   foreach inst $insts {
     set box [$inst getBBox]
-    set x [expr {min((1 << $order) - 1, int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $grid))}]
-    set y [expr {min((1 << $order) - 1, int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $grid))}]
-    lappend keyed [list [hilbert_index $order $x $y] $inst]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [list [expr {[curve_index $x $y] / $tile}] [clock_gate_of $inst]]
+    dict lappend members $key [list [curve_index $x $y] $x $y $inst]
+  }
+  set groups {}
+  dict for {key entries} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set count [llength $entries]
+    lappend groups [list [lindex $key 0] [curve_index [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      [lsort -integer -index 0 $entries]]
   }
   set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $groups]] {
+    foreach entry [lindex $group 2] {
+      lappend sorted [lindex $entry 3]
+    }
   }
+  puts "SCAN: [llength $groups] groups of one clock gate within one tile"
   return $sorted
 }
 set clk_flops [curve_order $clk_flops]

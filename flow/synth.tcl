@@ -13,6 +13,14 @@ read_liberty -lib -overwrite {*}$::env(SLOW_LIB_FILES) {*}$::env(MACRO_LIB_FILES
 read_slang --ignore-assertions --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Register arrays are mapped one word at a time, ahead of synth. Its memory pass joins words
+# that are written together (opt_mem_widen), and the flops then took the names of other words
+# of the RTL array, which the rtl check paired wrongly (194 registers of the split unit in run
+# 006). The Tcl proc command shadows the Yosys pass of that name.
+yosys proc
+memory_collect
+memory_map
+
 # The groups under the top stay separate until the cells are counted.
 setattr -mod -set keep_hierarchy 1 $top %M
 

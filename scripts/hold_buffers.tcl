@@ -90,9 +90,11 @@ foreach buffer $buffers {
 
 # SKEW AT THE ENDPOINTS
 # The worst hold path into each endpoint at the fast corner gives its clock skew (capture minus
-# launch latency, after pessimism removal) and its slack.
+# launch latency, after pessimism removal) and its slack. Paths with 200 ps or more of slack
+# are left out.
+set slack_limit [expr {200e-12 / [sta::time_ui_sta 1]}]
 set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max 0.200]
+  -slack_max $slack_limit]
 set path_of [dict create]
 foreach path_end $ends {
   dict set path_of [get_full_name [[$path_end path] pin]] $path_end

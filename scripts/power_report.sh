@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/power_report.sh [design: .odb or netlist] [SPEF] [output folder, default build/checks/power]
-# Without a design it takes build/csu/final.odb, or the synthesized netlist until that exists.
+# Without a design it takes build/csu/final.odb with build/csu/final_slow.spef, or the synthesized
+# netlist until that exists.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -16,7 +17,8 @@ stop() {
 
 if [ -z "$design" ]; then
   design=build/csu/final.odb
-  [ -f "$design" ] || design=build/csu/1_synth.v
+  spef=build/csu/final_slow.spef
+  [ -f "$design" ] || { design=build/csu/1_synth.v; spef=""; }
 fi
 [ -f "$design" ] || stop "design $design not found"
 [ -z "$spef" ] || [ -f "$spef" ] || stop "SPEF $spef not found"
@@ -116,35 +118,41 @@ open(target, "w").write("\n".join(kept))
 EOF
 
   POWER_DESIGN="$design" POWER_LIBS="$power_libs" POWER_LEFS="$power_lefs" POWER_SDC=constraints/csu_func.sdc POWER_SPEF="$spef" \
-    POWER_SAIF="$saif" POWER_SCOPE=csu_activity_tb/u_bench/dut POWER_WINDOW="$name" \
-    openroad -no_init -exit scripts/power_report.tcl > "$out/$name.power.log" 2>&1 \
+    POWER_SAIF="$saif" POWER_SCOPE=csu_activity_tb/u_bench/dut POWER_WINDOW="$name" POWER_FROM_NS="$from" POWER_TO_NS="$to" \
+    POWER_REPORT="$out/$name.rpt" openroad -no_init -exit scripts/power_report.tcl > "$out/$name.power.log" 2>&1 \
     || { grep "POWER ERROR" "$out/$name.power.log" >&2 || true; stop "power of $name not computed, see $out/$name.power.log"; }
   line=$(grep "^POWER $name " "$out/$name.power.log") || stop "no result line in $out/$name.power.log"
   results+=("$line")
 done
 
 # RESULT
+# The SRAM figures rest on typical-only views, and the IR analysis adds the specification's
+# 2 mW a list bank and 1.5 mW for the histogram buffer on top of them.
 status=0
-printf '%s\n' "${results[@]}" | awk -v design="$design" '
+printf '%s\n' "${results[@]}" | awk -v design="$design" -v spef="${spef:-none}" -v out="$out" '
   {
     power[$2] = $4; macros[$2] = $6; annotated[$2] = $8
-    sub(/^[^(]*\(/, ""); sub(/\)$/, ""); parasitics = $0
   }
   END {
     for (window in power) {
       if (power[window] !~ /^[0-9.]+$/ || macros[window] !~ /^[0-9.]+$/) { print "unparsed power of " window; exit 2 }
       if (annotated[window] < 95) { print window ": only " annotated[window] "% of pins have activity"; exit 2 }
     }
-    printf "standard cells at TT on %s, %s\n", design, parasitics
-    printf "%-8s %10s %16s\n", "window", "cells (mW)", "macros (mW)"
-    split("load partial idle", order, " ")
-    for (i = 1; i <= 3; i++)
-      printf "%-8s %10.3f %10.3f (estimate)\n", order[i], power[order[i]], macros[order[i]]
     if (power["load"] <= 0) { print "no full-load power"; exit 2 }
-    idle = 100 * power["idle"] / power["load"]
-    partial = 100 * power["partial"] / power["load"]
+    printf "standard cells at TT on %s, parasitics %s\n", design, spef
+    printf "%-8s %10s %12s %22s\n", "window", "cells (mW)", "of full load", "SRAMs, Liberty (mW)"
+    split("load partial idle", order, " ")
+    for (i = 1; i <= 3; i++) {
+      share[order[i]] = 100 * power[order[i]] / power["load"]
+      printf "%-8s %10.3f %11.1f%% %11.3f (estimate)\n", order[i], power[order[i]], share[order[i]], macros[order[i]]
+    }
+    printf "IR analysis adds 9.500 mW to the SRAMs (2 mW a list bank, 1.5 mW the histogram buffer, estimate)\n"
+    idle = share["idle"]
+    partial = share["partial"]
     printf "idle_power_ratio %.1f%% <=15%% %s\n", idle, idle <= 15 ? "PASS" : "FAIL"
     printf "partial_power_ratio %.1f%% <=45%% %s\n", partial, partial <= 45 ? "PASS" : "FAIL"
+    printf "\nshare of full load %.1f%% (limit 15%%)\n", idle >> (out "/idle.rpt")
+    printf "\nshare of full load %.1f%% (limit 45%%)\n", partial >> (out "/partial.rpt")
     exit (idle <= 15 && partial <= 45) ? 0 : 1
   }' | tee "$out/power.rpt" || status=${PIPESTATUS[1]}
 
