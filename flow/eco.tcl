@@ -61,7 +61,10 @@ proc worst_slack {corner check} {
 }
 set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+# Hold is repaired to 5 ps, because flat timing at the top can read hold inside a block a few ps
+# worse than the block alone. Run 008 left detailed routing with 0.3 ps on a scan input.
+set hold_target 5.0
+if {$setup_before >= 0 && $hold_before >= $hold_target && $electrical_before == 0} {
   puts "ECO: nothing to repair (setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps)"
   write_db $build/5_eco.odb
   file copy -force $reports/5_eco_before_timing.rpt $reports/5_eco_timing.rpt
@@ -198,10 +201,10 @@ proc endpoint_slack {endpoint corner check} {
 # Failing endpoints, each with the cells of its worst path, nearest the endpoint first (the
 # order in which the path lists its pins). Path ends are invalid after the next timing update,
 # so every name is read out at once.
-proc failing_paths {corner check} {
+proc failing_paths {corner check target} {
   set result {}
   foreach path_end [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $target] {
     set path [$path_end path]
     set names {}
     foreach pin [$path pins] {
@@ -217,11 +220,11 @@ proc failing_paths {corner check} {
 
 # Moves cells one flavour along steps until each endpoint passes. A swap stays only if the
 # endpoint gains and the other check's worst slack falls no lower than the floor.
-proc swap_along_paths {corner check steps guard_corner guard_check} {
+proc swap_along_paths {corner check target steps guard_corner guard_check} {
   set block [ord::get_db_block]
   set swaps 0
   for {set round 0} {$round < 2} {incr round} {
-    set paths [failing_paths $corner $check]
+    set paths [failing_paths $corner $check $target]
     if {![llength $paths]} {
       break
     }
@@ -229,7 +232,7 @@ proc swap_along_paths {corner check steps guard_corner guard_check} {
     foreach {endpoint names} $paths {
       set slack [endpoint_slack $endpoint $corner $check]
       foreach name $names {
-        if {$slack >= 0} {
+        if {$slack >= $target} {
           break
         }
         set inst [$block findInst $name]
@@ -254,7 +257,7 @@ proc swap_along_paths {corner check steps guard_corner guard_check} {
 }
 
 # Setup: one flavour faster, guarded by hold at the fast corner.
-set setup_swaps [swap_along_paths slow max {R L L SL} fast min]
+set setup_swaps [swap_along_paths slow max 0.0 {R L L SL} fast min]
 
 # Slew: the driver of each pin over its limit goes to the fastest flavour.
 # The pins come from the violator list that the electrical report wrote above.
@@ -288,7 +291,7 @@ foreach name $slew_pins {
 }
 
 # Hold: one flavour slower, guarded by setup at the slow corner.
-set hold_swaps [swap_along_paths fast min {SL L L R} slow max]
+set hold_swaps [swap_along_paths fast min $hold_target {SL L L R} slow max]
 puts "ECO: $setup_swaps threshold swaps for setup, $slew_swaps for slew, $hold_swaps for hold"
 
 # BUFFERS
@@ -298,7 +301,7 @@ set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitan
 puts "ECO: after swaps, setup [format %.1f [worst_slack slow max]] ps, hold [format %.1f $hold_left] ps,\
   $electrical_left slew and capacitance violations"
 set rerouted 0
-if {$hold_left < 0 || $electrical_left > 0} {
+if {$hold_left < $hold_target || $electrical_left > 0} {
   # Fill and decap come out so that new and resized cells have room, and go back as the route
   # stage placed them. The filler placer gives every gap that the ECO left alone the same cells
   # as before, so only the fill around new and moved cells changes.
@@ -318,8 +321,8 @@ if {$hold_left < 0 || $electrical_left > 0} {
   if {$electrical_left > 0} {
     repair_design -slew_margin 5 -cap_margin 5
   }
-  if {$hold_left < 0} {
-    repair_timing -hold -hold_margin 5
+  if {$hold_left < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target
   }
 
   # Legalize with every unchanged cell locked, so that only new and resized cells move.
@@ -418,8 +421,8 @@ if {$rerouted > 0} {
   # New and rerouted wires differ from the resizer's estimates, so the swaps run once more on
   # extracted parasitics. They change no wire, and the extraction stays valid.
   extract $build/5_eco_after.spef
-  set setup_swaps [swap_along_paths slow max {R L L SL} fast min]
-  set hold_swaps [swap_along_paths fast min {SL L L R} slow max]
+  set setup_swaps [swap_along_paths slow max 0.0 {R L L SL} fast min]
+  set hold_swaps [swap_along_paths fast min $hold_target {SL L L R} slow max]
   puts "ECO: after routing, $setup_swaps threshold swaps for setup, $hold_swaps for hold"
 } else {
   file copy -force $build/5_eco_before.spef $build/5_eco_after.spef

@@ -3,7 +3,7 @@
 cell_model_dir="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell"
 cell_models=()
 
-# map_netlist NETLIST COPY [verilator]
+# map_netlist NETLIST COPY [icarus|nonblocking|verilator]
 map_netlist() {
   local netlist="$1" copy="$2" simulator="${3:-icarus}" missing
   if [ ! -d "$cell_model_dir" ]; then
@@ -17,8 +17,10 @@ map_netlist() {
 
   # dff.v repeats modules of the SEQ file for tools without UDP support, so it stays out.
   # Verilator updates the kit's sequential UDPs at once, so a flop takes the new value of the
-  # flop before it. It gets the sequential cells from tests/cases instead.
-  if [ "$simulator" = verilator ]; then
+  # flop before it. It gets the sequential cells from tests/cases instead. Icarus does the same
+  # where the capturing flop sits behind more clock-tree stages than the launching one (scan
+  # chain 5 of run 008), so runs through the tree ask for those cells too (nonblocking).
+  if [ "$simulator" = verilator ] || [ "$simulator" = nonblocking ]; then
     cell_models=("$cell_model_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*.v "$cell_model_dir/empty.v" tests/cases/asap7_seq_cells.v)
   else
     cell_models=("$cell_model_dir"/asap7sc7p5t_*.v "$cell_model_dir/empty.v")

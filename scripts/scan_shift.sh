@@ -47,7 +47,7 @@ if [ "${design##*.}" = "odb" ]; then
     || stop "cannot write a netlist from $design, see $out/write_netlist.log"
 fi
 source scripts/cell_models.sh
-map_netlist "$netlist" "$out/sim_netlist.v" || stop "no simulation netlist from $netlist"
+map_netlist "$netlist" "$out/sim_netlist.v" nonblocking || stop "no simulation netlist from $netlist"
 
 # BUILD AND SHIFT
 # Four-state, so a cut or undriven link shows as X at scan_out.
