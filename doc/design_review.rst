@@ -97,16 +97,17 @@ are named by the stage they reach. A row stays open until its test or run has pa
      - high
      - The trial core is sized at 15% growth from the synthesized area, not the estimate (258.12 x 170.64 um,
        runs/002). The frozen outline is derived at RTL freeze from the routed area of the first full pass.
-     - utilization of the first routed pass: 52.1% (run 006); frozen outline derived in the plan at RTL
-       freeze
-     - passes (run 006)
+     - utilization of the routed database on the frozen outline: 53.0% (run 008, sign-off ``placement``);
+       52.1% of the trial core in the first routed pass (run 006)
+     - passes (run 008)
    * - 10
      - The split decision, pass 2 and the output, about 20,000 cells, were planned in 4,059 um² below the
        histogram macro. That is 72% local density against 28% elsewhere.
      - medium
      - Pass 2 moves below pair B, and every region is planned between 25 and 50%.
-     - density map of the first placement
-     - passes, runs/002
+     - density map of the placement on the frozen outline: no 10 um bin above 54% (run 008,
+       ``reports/3_place_density.rpt``), as in run 002
+     - passes (run 008)
    * - 11
      - With one source point per bump on a 50 um pitch, a 2% drop holds only to about 1.19 W/mm², about
        33 mW for the block, which the clock power of the flops and the macros approach. Sign-off also adds
@@ -114,9 +115,8 @@ are named by the stage they reach. A row stays open until its test or run has pa
      - medium
      - Each bump is modelled as the M9 strap segments under its 16 um pad. A full-load estimate at the first
        placement sizes the straps, and ``macro_mw`` is set so that each macro counts at least its estimate.
-     - IR figure of the first full pass (run 006, sign-off ``ir``): 1.06% on VDD and 1.24% on VSS at
-       48.9 mW
-     - passes (run 006)
+     - IR figure on the frozen outline (run 008, sign-off ``ir``): 1.12% on VDD and 1.27% on VSS at 49.4 mW
+     - passes (run 008)
    * - 12
      - In a two-stage pass-2 pipeline one stage needs two 9 x 9 squares and an add, the other a 16 x 18
        product with a 33-bit final adder. That is about 1.5 times the depth of 8 x 8 multipliers that
@@ -124,16 +124,17 @@ are named by the stage they reach. A row stays open until its test or run has pa
      - medium
      - Three stages, with the products added into the accumulators in carry-save form. The latency budget
        becomes about n + 40.
-     - slack at SS on the pass-2 paths in the first placement, latency run
-     - passes, runs/002
+     - slack at SS on the pass-2 paths, extracted on the frozen outline (run 008: the block's worst setup
+       slack is +15.8 ps), latency run
+     - passes (run 008)
    * - 13
      - The histogram macro's 521 pins and their hold buffers faced the back of bank 3 across about 12 um.
      - medium
      - At least 25 um of free rows in front of its pins (47.2 um in the trial floorplan).
-     - congestion map around the macro after global routing of the first full pass (run 006,
-       ``make congestion``): in the 25 um in front of its pins, mean usage 62.5%, 0.2% of bins at 90% or
-       more, against 58.8% and 0.3% over the rest of the core off the macros; no overflow
-     - passes (run 006)
+     - congestion map around the macro after global routing on the frozen outline (run 008,
+       ``make congestion``): in the 25 um in front of its pins, mean usage 63.3%, 0.8% of bins at 90% or
+       more, against 60.1% and 0.6% over the rest of the core off the macros; no overflow
+     - passes (run 008)
    * - a
      - Behind a stalled sorter the block holds ``cell_ready`` low itself. The idle counters kept running, so
        good clusters still waiting for cells expired as truncated.
@@ -179,7 +180,7 @@ drives eight clusters with the same odd count to complete their blocks together,
 likely but does not prove it. The cell store's assertion that no write queue overflows covers the rest in
 every run.
 
-Row 10: in the placed density map of run 002 (10 um bins) no bin exceeds 54%, and a few bins lie just over
-the planned 50% beside the pass-1 and split logic. The bins under 25% are the south-west corner, the
-bottom row, the north-west corner and the hold-buffer keep-outs. Row 12: the pass-2 paths of run 002 meet setup at the
-slow corner, with ideal clocks.
+Row 10: in the placed density map of run 008 (10 um bins) no bin exceeds 54%, and a few bins lie just over
+the planned 50% beside the pass-1 and split logic, as in run 002. The bins under 25% are the south-west corner, the
+bottom row, the north-west corner and the hold-buffer keep-outs. Row 12: the pass-2 paths met setup at the
+slow corner with ideal clocks in run 002, and every path of run 008 meets it after extraction.

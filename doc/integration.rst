@@ -6,8 +6,7 @@ trigger processor uses six instances, one per 60-degree endcap sector. What is s
 registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
 Every view is built by ``make views`` from the final routed database of the checkout and read back once
-before the target ends. Figures marked *release run* are filled in from that run's reports, which are
-named with each of them.
+before the target ends. The figures below are those of run 008, which signed off.
 
 Outline and pins
 ----------------
@@ -50,8 +49,8 @@ on the north edge. Pins are 0.1 um deep on their routing tracks, and the LEF giv
      - 17
      - x 155.09 to 231.55
 
-The spans are those of the frozen-outline floorplan. The LEF read-back of the release run prints them
-again in ``reports/7_views_block.rpt`` (*release run*).
+The spans are those of the frozen-outline floorplan. The LEF read-back of ``make views`` checks every pin's
+side and layer against them (``reports/7_views_block.rpt``, run 008).
 
 The chip must keep the clusterer close to the west edge and the sorter close to the east edge, because
 the cell stream leaves the block only about 320 ps of its cycle (see Ports and budgets).
@@ -81,11 +80,11 @@ A chip with a different bump plan over the block needs a new IR analysis.
      - Static drop, block only
      - At a power of
    * - VDD
-     - *release run*, sign-off ``ir``
-     - *release run*, sign-off ``ir``
+     - 1.12% (7.8 mV), run 008
+     - 49.4 mW at TT on the workload, SRAMs as estimated
    * - VSS
-     - *release run*, sign-off ``ir``
-     - *release run*, sign-off ``ir``
+     - 1.27% (8.9 mV), run 008
+     - 49.4 mW at TT on the workload, SRAMs as estimated
 
 The specification's 2% per rail (14 mV of 0.7 V) is met by the block alone, fed at its M9 pins as above.
 The chip's own drop to those pins adds to the block's, so the chip must keep its share to what the 2%
@@ -107,20 +106,21 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 30 ps
-     - *release run*, ``csu_func.sdc``
-     - *release run*, ``csu_func.sdc``
+     - 372.1 ps (run 008)
+     - 220.8 ps (run 008)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 75 ps
-     - *release run*, ``csu_func.sdc``
-     - *release run*, ``csu_func.sdc``
+     - 165.5 ps (run 008)
+     - 96.3 ps (run 008)
 
 The mean arrival is the insertion delay that the top must balance. The block's registers see each clock on
 average that long after its pin, so the chip clock must reach ``clk`` that much earlier than it reaches the
 clusterer's and the sorter's registers, and ``hclk`` that much earlier than the AHB master's. The skew
-inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``
-(*release run*).
+inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 008
+the registers on ``clk`` see the clock 331.6 to 405.0 ps after the pin at SS (196.4 to 243.3 ps at FF), and
+the SRAM clock pins lie 6.8 to 17.9 ps after the mean at SS.
 
 The two clocks need no phase or frequency relation. Every crossing between them is inside the block (the
 configuration and status handshakes). The block's constraints bound those paths to 1 ns without clock
@@ -220,20 +220,20 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
      - Scan input clock
      - Output
    * - 0
-     - *release run*, ``reports/scan_chains.rpt``
+     - 2,033 (205 ``hclk`` flops first)
      - ``hclk``, then ``clk`` after the lockup latch
      - inverted (odd length)
    * - 1 to 5
-     - *release run*, ``reports/scan_chains.rpt``
+     - 2,033 each
      - ``clk``
      - inverted (odd length)
    * - 6 and 7
-     - *release run*, ``reports/scan_chains.rpt``
+     - 2,032 each
      - ``clk``
      - as shifted in (even length)
 
-The frozen-outline stitch gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all),
-and the release run confirms them. Every stage inverts, because the scan flops have only a QN output, so
+The stitch of run 008 gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all),
+with 51 mm of chain wire. Within 16 um tiles a chain takes one clock gate's registers at a time. Every stage inverts, because the scan flops have only a QN output, so
 the parity in the table follows from the length and the patterns must allow for it.
 
 - Chain 0 starts with the 205 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
@@ -302,11 +302,11 @@ SRAM part of every power figure are therefore estimates.
 Known weaknesses
 ----------------
 
-- The block is not signed off. The open sign-off items and their best figures are listed in
-  ``signoff/pending`` of the release (*release run*).
-- The sign-off ``rtl`` check finds 194 registers of the split unit that differ from the RTL in its random
-  runs (run 006). The bench passes on the final netlist and equivalence passes, and the cause is not found
-  yet.
+- The block signed off in run 008 with hold margins of 3.4 ps at FF (``haddr[10]`` to
+  ``u_regs.read_pending_reg``) and setup of 15.8 ps at SS. The AHB input budgets leave the fabric side
+  little hold margin, so the top must not deliver AHB inputs earlier than the budget assumes.
+- The ``rtl`` check rests 9 of 50,206 compare points (carry bits of the pass-2 lanes' carry-save outputs)
+  on 20,000 random cycles rather than a proof.
 - At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted
   in ``NO_SLOT``.
 - A long run of clusters under 16 cells slows once the 16-deep queues fill, because the histogram port

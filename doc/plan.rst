@@ -394,7 +394,9 @@ sqrt(1.5 x 42,971) = 253.9 um wide and 169.3 um high. The die keeps its 2.16 um 
 ratio, with its height on the 2.16 um macro grid: 78 steps give a die of 259.20 x 172.80 um and a core of
 254.88 x 168.48 um (4,720 sites, 624 rows), 42,942 um², in which the routed area of run 006 stands at
 53.0%. The frozen die area is 44,789.8 um². The macro placement follows from the core outline as above.
-The frozen outline has not been run yet.
+Run 008 on the frozen outline routed at 53.0% (15,418.4 um² of cells with taps), and sign-off passed.
+The utilization check allows one point either way (429 um²), which covers the 1.2% change in cell area
+between runs 006 and 008 that the scan order and the repair margins made.
 
 Macros
 ~~~~~~

@@ -78,3 +78,23 @@ area without fill, taps or macros.
      - 108,068
      - 15,601
      - :doc:`006-first-full-pass`
+   * - 007
+     - frozen outline: 007a routed and extracted, 007b scan order by clock gate
+     - +14.2 / +736.1 (007a, extracted)
+     - 0
+     - +1.0 (FF, clk)
+     - 0
+     - 0 (router)
+     - 108,984
+     - 15,869
+     - :doc:`007-frozen-outline-trials`
+   * - 008
+     - from synthesis on the frozen outline, ECO, GDS, full sign-off
+     - +15.8 / +795.9 (extracted)
+     - 0
+     - +3.4 (FF, hclk, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 106,626
+     - 15,418
+     - :doc:`008-closure-on-the-frozen-outline`

@@ -18,7 +18,7 @@ csu,core_area_um2,42942.2
 csu,die_area_um2,44789.8
 csu,excepted_endpoints,344
 csu,exceptions,11
-csu,hold_slack_ns,0.000297
+csu,hold_slack_ns,0.00343
 csu,max_delays_ns,1.5
 csu,period_ns,1
 csu,power_mw,49.4143
