@@ -219,7 +219,7 @@ Release
     PASS  record       29 of 29 items passed, 0 s
     SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is release 1.0 of the block, at commit 6a9b6c2.
+This is release 1.0 of the block. Its RTL, constraints and flow are those of commit 6a9b6c2, and the commit that records this run adds the figures and documents.
 
 Not checked: the SRAMs' timing and power beyond their typical-only views, and the shift SDC in OpenSTA
 alone, which leaves registers behind clock gates with SE held high untimed (sign-off times them).
