@@ -18,9 +18,12 @@ commit 6a9b6c2, `make signoff` on its final database gave
     SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and every project check passed on the same database. `signoff/pending` is empty and has been removed.
-`signoff run --release` also passed on it (`SIGNOFF PASS csu: 29 passed`, the record check against `runs/signoff.csv` included), so this is **release 1.0**: the commit that records run 008, whose RTL, constraints and flow are those of commit 6a9b6c2. `make views` built and read back every hand-off view from the same database. The RTL is frozen since run 006. The one change to synthesis since then, the word-by-word
-mapping of register arrays, renames flops only. It was made because the `rtl` check failed on it
-(runs/008).
+`signoff run --release` also passed on it (`SIGNOFF PASS csu: 29 passed`, the record check against
+`runs/signoff.csv` included), so this is **release 1.0**: the commit that records run 008, whose RTL,
+constraints and flow are those of commit 6a9b6c2. `make views` built and read back every hand-off view
+from the same database. The RTL is frozen since run 006. The one change to synthesis since then, the
+word-by-word mapping of register arrays, renames flops only. It was made because the `rtl` check failed
+on it (runs/008). Nothing is open against the targets. The known weaknesses below stay open.
 
 ## Targets
 
