@@ -75,9 +75,9 @@ make ci
 It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`,
 and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
 that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. CI took
-1,054 s (17.6 minutes) on the landing of run 006 with the two parts side by side, against 30.6 minutes one
-after the other, which is inside the 20 minutes that we aim at.
+database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a clean clone of
+the commit that records run 008, with an empty HOME, took 6 minutes 46 seconds with the two parts side by
+side. CI on the landing of run 006 took 1,054 s. Both are inside the 20 minutes that we aim at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
 the final database, `make views` writes and reads back the hand-off views, `make picture` draws the
