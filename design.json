@@ -48,7 +48,8 @@
       "+test=small_clusters",
       "+test=lanes",
       "+test=partial",
-      "+test=idle"
+      "+test=idle",
+      "+test=full_buffer"
     ]
   },
   "spec": "doc/interface.rst",

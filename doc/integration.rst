@@ -166,6 +166,36 @@ corner with mean arrival L, the inputs arrive by 650 + L ps (``sub_ready`` 450 +
 no earlier than L. The outputs are used 650 - L ps (records 450 - L ps, AHB 1250 - L ps) before the next
 edge and must stay valid for L ps after it.
 
+The block's own hold requirement at its inputs is given below as a time after the clock edge at the block
+pin, so that the top can check it directly against its earliest arrivals. It is the worst input of each
+interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 008 with the input delays
+set to 0 at the clock pin, and includes the 8 ps hold uncertainty and the OCV derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - Hold after the pin edge, SS
+     - Hold after the pin edge, FF
+   * - AHB inputs
+     - ``hclk``
+     - 134.5 ps (``hwdata[1]``)
+     - 83.9 ps (``haddr[10]``)
+   * - ``cell_data``, ``cell_valid``
+     - ``clk``
+     - 285.0 ps (``cell_data[92]``)
+     - 184.4 ps (``cell_data[92]``)
+   * - ``sub_ready``
+     - ``clk``
+     - 279.1 ps
+     - 171.8 ps
+
+The budgets above assume no arrival before L, which is later than each of these figures. The AHB inputs
+have the least to spare: at FF they may change no earlier than 83.9 ps after the ``hclk`` edge at the pin,
+3.9 ps before the early arrival of the reference register. Sign-off's own extraction reads this path
+0.5 ps worse (3.4 ps of slack), so the top should allow 84.4 ps.
+
 The AHB window is 4 KB (``haddr[11:0]``). The chip decoder asserts ``hsel`` for it. Every access completes
 with no wait state and an OKAY response, and ``hsize`` is not decoded. ``hreadyout``, ``hresp`` and
 ``hrdata`` bits 27 to 29 and 31 are constant, and ``haddr[1:0]``, ``htrans[0]``, ``hsize`` and
@@ -274,11 +304,20 @@ repository.
      - OpenSTA: every loaded driver annotated
    * - constraints, function and shift modes
      - ``csu_func.sdc``, ``csu_shift.sdc``
-     - OpenSTA: read alone on the netlist and parasitics, with no warning
+     - OpenSTA: read alone on the netlist and parasitics, with no warning and no unconstrained endpoint,
+       and in shift mode a setup and a hold check at every scan input
 
 The read-back results are in ``reports/7_views_*.rpt``, and a view that cannot be read makes ``make views``
-fail. The delivered SDC sources nothing, and differs from the block's own SDC only in its port delays and in
-propagating the clocks unconditionally.
+fail. The delivered SDC sources nothing, and differs from the block's own SDC in its port delays, in
+propagating the clocks unconditionally and, in shift mode, in where ``scan_en`` is held at 1. The block's
+shift SDC sets the case on the ``scan_en`` port. OpenSTA then passes no rising edge through a clock gate,
+because the gate's SE pin is constant, and leaves every register behind a gate untimed (160 of the 16,262
+scan inputs were timed with release 1.0's view). The delivered shift SDC sets the case on the scan flops'
+SE pins instead, so the gates are timed as open and ``scan_en`` is checked at their SE pins. With it, OpenSTA
+times the scan input of every scan flop for setup and hold, and the read-back fails on any scan input
+without both checks. The block's own shift SDC keeps the case on the port, because sign-off then counts
+``scan_en`` as a live input, and ``scan_en`` enters the block through several buffers rather than one port
+buffer (sign-off's port-buffer check failed on it in that trial).
 
 The Liberty models are written in function mode, each in a session that loads only its own corner, from
 the functional SDC without driving cells. Note the following limits of the models:
@@ -303,8 +342,9 @@ Known weaknesses
 ----------------
 
 - The block signed off in run 008 with hold margins of 3.4 ps at FF (``haddr[10]`` to
-  ``u_regs.read_pending_reg``) and setup of 15.8 ps at SS. The AHB input budgets leave the fabric side
-  little hold margin, so the top must not deliver AHB inputs earlier than the budget assumes.
+  ``u_regs.read_pending_reg``) and setup of 15.8 ps at SS. The AHB inputs must hold their value for
+  84.4 ps after the ``hclk`` edge at the pin at FF and 134.5 ps at SS (Ports and budgets), and the top must
+  check its earliest AHB arrivals against these figures.
 - The ``rtl`` check rests 9 of 50,206 compare points (carry bits of the pass-2 lanes' carry-save outputs)
   on 20,000 random cycles rather than a proof.
 - At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted

@@ -104,8 +104,9 @@ slots given below. Transfers are applied in order. ``cell_ready`` is a register 
 core is in reset, after the reset until the first configuration transfer has reached the core (within 40
 ``clk`` cycles at the nominal clocks), while the ``enable`` register bit is 0, and while the cell-list
 buffer, its bank write queues or the queue of closed clusters could not take two more full transfers.
-Otherwise it is high. The source may hold ``cell_valid`` low at any time; a
-transfer with neither lane valid is accepted and does nothing.
+Otherwise it is high. The last three terms are given exactly under Buffer and ``cell_ready`` below. The
+source may hold ``cell_valid`` low at any time; a transfer with neither lane valid is accepted and does
+nothing.
 
 Open clusters
 ~~~~~~~~~~~~~
@@ -158,6 +159,68 @@ closed as truncated. A transfer on a later edge finds its tag closed. Cycles wit
 count, so a stalled sorter never expires a cluster that is still receiving cells. The slot becomes free for a
 new cluster once the close has entered the queue of closed clusters, which can take a few cycles while the
 queue is full. ``IDLE_LIMIT`` of 0 turns the limit off.
+
+Buffer and ``cell_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell-list buffer holds 1,024 blocks of two cells in four banks of 256. A stored cell is one that the
+table above adds to a cluster or opens a cluster with; a dropped cell takes no block. Each cluster takes
+``ceil(s / 2)`` blocks for its ``s`` stored cells, from its first cell on: while it is open with an odd count,
+its newest cell is held aside and counts as a whole block. A cluster's blocks are returned one at a time
+while its second pass reads them, which is after its close and before its first record is offered on
+``sub_valid``. The free count ``F`` (``STATUS[26:16]``) is 1,024 less the blocks written, plus the blocks
+returned.
+
+Number the rising edges of ``clk``. For an edge ``t``:
+
+- ``n(t)``: the lanes with their valid bit set in the transfer at ``t``, stored or dropped; 0 with no
+  transfer.
+- ``U(t)``: the sum of ``ceil(s / 2)`` over every cluster, with ``s`` its cells stored by transfers at edges
+  up to ``t``.
+- ``R(t)``: the blocks returned at edges up to ``t``.
+- ``K(t)``: the clusters closed by transfers at edges up to ``t``, of any kind, and by the idle limit.
+- ``D(t)``: the closed clusters that have begun their first pass by edge ``t``.
+
+``cell_ready`` is high at edge ``t``, so that a transfer can take place there, exactly when the conditions
+above (reset, configuration, ``enable``) allow it and all three of these terms hold:
+
+A. Buffer: ``1024 - U(t-3) + R(t-2) >= n(t-2) + 4``.
+B. Queue of closed clusters (16 entries): ``16 - K(t-3) + D(t-2) >= n(t-2) + c(t-2) + 4``, where ``c(t-2)``
+   counts the closes among the cells of the transfer at ``t-2``.
+C. Bank write path: the sum over the four banks of the smaller of the bank's free-block addresses held
+   ready (at most 4) and the free places in its write queue (at most 4) is at least
+   ``n(t-2) + w(t-3) + 4``, where ``w(t-3)`` is the number of blocks that the transfer at ``t-3`` completes
+   (0 to 2).
+
+The 4 in each term is the reserve for the two transfers, of two cells each, that the source can still make
+at ``t-1`` and ``t`` before it sees ``cell_ready`` low. ``n(t-2)`` and ``w(t-3)`` are the cells and blocks
+still on their way from the port into the buffer.
+
+Term A can be followed at the ports, and ``cell_ready`` is never high where it fails. Terms B and C hold
+internal counts whose timing the interface leaves free (the progress of the two passes and the spread of
+blocks over the banks), so they are given as bounds. Each can only lower ``cell_ready`` earlier than A does:
+
+- B holds while at most 8 closed clusters wait for their first pass, and fails while 13 or more wait. The
+  first pass takes the oldest waiting cluster once it has finished the one before and while fewer than 32
+  clusters have begun their first pass without their second.
+- C holds while every bank has at least 2 addresses ready and 2 free queue places. Each bank keeps up to 4
+  of its free blocks ready and refills one a cycle; its write queue drains one block a cycle unless either
+  pass is reading that bank. Consecutive blocks of a cluster go to consecutive banks, and each new cluster
+  starts one bank further on; a block goes to another bank only when its own has no address ready or fewer
+  than 2 free queue places. C can therefore fail before A only when the last free blocks lie unevenly over
+  the banks, more than 4 in some bank, or while the passes read the list. When every bank holds at most 4
+  free blocks, all ready, and neither pass is reading, the left side of C equals ``F``, and A, which also
+  counts the odd cells held aside, decides.
+
+A bench can thus predict the edge at which ``cell_ready`` falls. With ``sub_ready`` held low, the first pass
+goes on until 32 clusters wait for their second pass, and the second pass stops once the record queues
+between it and the port are full; a block is then returned only after ``sub_ready`` rises again. When
+``sub_ready`` has been low since before the last close and at most 32 closed clusters hold blocks, the list
+is quiet within 64 cycles per such cluster and 2 per block they hold after the last close: no block is read
+or returned, and ``F`` stays as it is, and as ``STATUS`` shows it, until a cluster closes or ``sub_ready``
+rises. From such a quiet edge ``t0``, with every transfer carrying two cells of one cluster and none of them
+closing it, the banks stay balanced and ``cell_ready`` falls exactly at the first edge ``t`` where
+``F(t0) - (U(t-3) - U(t0)) < n(t-2) + 4``.
 
 Processing
 ----------
@@ -399,12 +462,11 @@ same register returns the written value.
      - [3:0] map side
 
 Unused bits read as 0. The status registers read 0 from the reset until the first status transfer, so
-``STATUS`` shows 1,024 free blocks only from then on. The buffer holds 1,024 blocks of two cells, and a
-cluster of n cells takes ``ceil(n / 2)`` of them. The configuration registers (``CTRL`` to ``LAT_MIN``) are sent to the core as one
-set, over and over, by a request and acknowledge handshake. A write reaches the core within 40 ``clk``
-cycles at the nominal clocks. The status registers (``STATUS`` to ``RECORDS``) are returned the same way and
-show the core's counters as they were at most 40 ``hclk`` cycles earlier. The counters are cleared by
-``rst_n`` only.
+``STATUS`` shows 1,024 free blocks only from then on (see Buffer and ``cell_ready``). The configuration
+registers (``CTRL`` to ``LAT_MIN``) are sent to the core as one set, over and over, by a request and
+acknowledge handshake. A write reaches the core within 40 ``clk`` cycles at the nominal clocks. The status
+registers (``STATUS`` to ``RECORDS``) are returned the same way and show the core's counters as they were at
+most 40 ``hclk`` cycles earlier. The counters are cleared by ``rst_n`` only.
 
 Resets
 ------

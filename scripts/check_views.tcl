@@ -174,12 +174,42 @@ if {$check in {func shift}} {
   set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $sdc_log]
   record constraints [expr {[llength $problems] == 0}] "csu_$check.sdc read alone: [llength $problems] warnings [lrange $problems 0 2]"
 
-  # Sign-off judges the constraints themselves. Here the count is only recorded, because in
-  # shift mode the timer leaves most flop outputs unconstrained with the project's SDC too.
   tee -variable setup_log {check_setup -unconstrained_endpoints}
   set unconstrained 0
   regexp {There are (\d+) unconstrained endpoints} $setup_log -> unconstrained
-  note unconstrained "$unconstrained endpoints"
+  record unconstrained [expr {$unconstrained == 0}] "$unconstrained endpoints"
+
+  # SCAN SHIFT PATHS
+  # An integrator who times the delivered views in shift mode must get a setup and a hold
+  # check at the scan input of every scan flop.
+  if {$check eq "shift"} {
+    set scan_flops [llength [get_cells -filter "ref_name =~ SDFH*"]]
+    set setup_timed 0
+    set hold_timed 0
+    set setup_worst ""
+    set hold_worst ""
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {[string is double -strict $setup] && abs($setup) < 1e20} {
+        incr setup_timed
+        if {$setup_worst eq "" || $setup < $setup_worst} {
+          set setup_worst $setup
+        }
+      }
+      if {[string is double -strict $hold] && abs($hold) < 1e20} {
+        incr hold_timed
+        if {$hold_worst eq "" || $hold < $hold_worst} {
+          set hold_worst $hold
+        }
+      }
+    }
+    record "scan inputs timed" [expr {$scan_flops > 0 && $setup_timed == $scan_flops && $hold_timed == $scan_flops}] \
+      "$setup_timed SI pins with a setup check and $hold_timed with a hold check, of $scan_flops scan flops"
+    if {$hold_timed > 0} {
+      note "scan inputs slack" [format "worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
+    }
+  }
 
   report_slack_table $reports/7_views_${check}_timing.rpt
   port_table $reports/7_views_${check}_ports.rpt

@@ -139,6 +139,16 @@ module csu_tb;
   int         reg_idle_limit = 'h1000;
   int         reg_ctrl = 1;
 
+  // buffer fill watch
+  bit         fill_watch = 0;
+  longint     fill_start = -1;                 // first edge watched, after the free count was read
+  int         fill_free = 0;                   // free blocks read from STATUS
+  longint     fill_used[$];                    // blocks stored since fill_start, per edge
+  int         fill_lanes[$];                   // valid lanes transferred, per edge
+  longint     fill_predicted = -1;
+  longint     fill_observed = -1;
+  int         fill_mismatches = 0;
+
   // records sent, sampled at every hclk edge, newest last
   localparam int STATUS_LAG = 44;              // 40 hclk cycles of lag, plus the sampling
   longint     records_history[$];
@@ -165,6 +175,7 @@ module csu_tb;
     bit         valid_sample;
     bit [215:0] data_sample;
     bit         transfer;
+    int         blocks_before;
     next_edge = edge_count + 1;
     ready_sample = cell_ready;
     valid_sample = sub_valid;
@@ -251,7 +262,10 @@ module csu_tb;
     end
 
     if (model_enabled) begin
+      blocks_before = fill_watch ? model_blocks() : 0;
       model.clock(ready_sample, transfer, cell_data, next_edge);
+      if (fill_watch)
+        check_fill(next_edge, ready_sample, transfer ? lane_count(cell_data) : 0, model_blocks() - blocks_before);
       if (transfer) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (cell_data[50 * lane + 49]) begin
@@ -272,6 +286,51 @@ module csu_tb;
       finish_run();
     end
   end
+
+  // BUFFER TERM
+  function automatic int lane_count(bit [99:0] data);
+    return int'(data[49]) + int'(data[99]);
+  endfunction
+
+  // An open cluster with an odd count holds its newest cell aside, which takes a whole block.
+  function automatic int model_blocks();
+    int total;
+    total = 0;
+    foreach (model.open_list[i])
+      total += (model.open_list[i].cells.size() + 1) / 2;
+    foreach (model.ordered[i])
+      total += (model.ordered[i].cells.size() + 1) / 2;
+    foreach (model.idle_pool[i])
+      total += (model.idle_pool[i].cells.size() + 1) / 2;
+    return total;
+  endfunction
+
+  // Called once per edge from the first watched edge on, with no block returned in that time. The edges
+  // before it carried no transfer.
+  function automatic void check_fill(longint edge_number, bit ready, int lanes, int added);
+    int     offset;
+    longint used;
+    int     recent;
+    bit     expected;
+    if (fill_start < 0)
+      fill_start = edge_number;
+    offset = int'(edge_number - fill_start);
+    used = offset >= 3 ? fill_used[offset - 3] : 0;
+    recent = offset >= 2 ? fill_lanes[offset - 2] : 0;
+    expected = fill_free - used >= recent + 4;
+    if (!expected && fill_predicted < 0)
+      fill_predicted = edge_number;
+    if (!ready && fill_observed < 0)
+      fill_observed = edge_number;
+    if (ready != expected) begin
+      fill_mismatches++;
+      if (fill_mismatches <= 4)
+        bench_fail($sformatf("cell_ready %0d at edge %0d, buffer term gives %0d: F %0d before edge %0d, U %0d, n %0d",
+                             ready, edge_number, expected, fill_free, fill_start, used, recent));
+    end
+    fill_used.push_back((offset > 0 ? fill_used[offset - 1] : 0) + added);
+    fill_lanes.push_back(lanes);
+  endfunction
 
   // AHB MASTER
   task automatic ahb_idle();
@@ -398,7 +457,7 @@ module csu_tb;
              model.dropped, model.no_slot, model.truncated, model.clusters, records_taken);
   endtask
 
-  // Open clusters only, since the block size is not part of the interface.
+  // Open clusters only, since blocks return while the second pass runs.
   task automatic check_open(string where);
     logic [31:0] status;
     repeat (STATUS_LAG + 8) @(posedge hclk);
@@ -1473,6 +1532,105 @@ module csu_tb;
     check_counters("idle");
   endtask
 
+  // Two cells of one cluster a beat, the clusters in turn
+  function automatic void queue_pairs(source_cluster group[8], int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        bit [49:0] lane0;
+        bit [49:0] lane1;
+        lane0 = group[k].cells.pop_front();
+        lane1 = group[k].cells.pop_front();
+        push_beat(lane0, lane1);
+      end
+    end
+  endfunction
+
+  task automatic wait_sent(int limit, string where);
+    while (beat_queue.size() > 0 || holding) begin
+      @(negedge clk);
+      if (ready_low_run > limit) begin
+        bench_fail($sformatf("%s: cell_ready low for %0d cycles with %0d beats left", where, limit,
+                             beat_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Use only while the free count is steady, with no cell on its way and no block being returned, because
+  // STATUS lags the core.
+  task automatic check_free(string where, int wanted);
+    logic [31:0] status;
+    repeat (STATUS_LAG + 8) @(posedge hclk);
+    ahb_read(ADDR_STATUS, status);
+    if (status[26:16] != wanted || status[3:0] != model.open_count())
+      bench_fail($sformatf("%s: STATUS %08h, expected %0d free blocks and %0d clusters open", where, status,
+                           wanted, model.open_count()));
+  endtask
+
+  task automatic run_full_buffer();
+    source_cluster big[8];
+    source_cluster fill[8];
+    logic [31:0]   status;
+    int            held;
+    start_run();
+    write_register(ADDR_IDLE_LIMIT, 0);
+    wait_cycles(SETTLE_CYCLES + 16);
+
+    // every block in use
+    for (int k = 0; k < 8; k++)
+      big[k] = make_cluster(1 + k, 255);
+    queue_pairs(big, 127);
+    wait_sent(1000, "eight 254-cell clusters");
+    check_free("eight 254-cell clusters", 1024 - model_blocks());
+    for (int k = 0; k < 8; k += 2)
+      push_beat(big[k].cells.pop_front(), big[k + 1].cells.pop_front());
+    drain("every block in use");
+    check_counters("every block in use");
+
+    // Closed clusters behind the stalled sorter keep blocks that the open clusters alone could not fill.
+    // They are spaced out to keep the queue of closed clusters short.
+    sorter_mode = 2;
+    held = 28;
+    for (int i = 0; i < held; i++) begin
+      push_beat(cell_of(20 + i, 1, 1));
+      push_idle(15);
+    end
+    wait_sent(1000, "one-cell clusters");
+    wait_cycles(64 * held + 2 * held);
+
+    // free count at a quiet edge
+    repeat (STATUS_LAG + 8) @(posedge hclk);
+    ahb_read(ADDR_STATUS, status);
+    fill_free = status[26:16];
+    fill_watch = 1;
+    wait_cycles(2);
+    if (fill_free < 1024 - held || fill_free > 1019)
+      bench_fail($sformatf("STATUS %08h behind %0d closed one-cell clusters, expected %0d to 1019 free blocks",
+                           status, held, 1024 - held));
+
+    // fill to the limit
+    for (int k = 0; k < 8; k++)
+      fill[k] = make_cluster(60 + k, 255);
+    queue_pairs(fill, 127);
+    for (int i = 0; i < 3000 && fill_observed < 0; i++)
+      @(negedge clk);
+    wait_cycles(200);
+    check_free("buffer full", fill_free - int'(fill_used[fill_used.size() - 1]));
+    wait_cycles(100);
+    fill_watch = 0;
+    $display("full buffer: F %0d before edge %0d, cell_ready fell at edge %0d, predicted %0d, %0d blocks stored",
+             fill_free, fill_start, fill_observed, fill_predicted, fill_used[fill_used.size() - 1]);
+    if (fill_observed < 0 || fill_predicted < 0)
+      bench_fail($sformatf("no fall of cell_ready, observed %0d, predicted %0d", fill_observed, fill_predicted));
+
+    // release and close
+    sorter_mode = 0;
+    for (int k = 0; k < 8; k += 2)
+      push_beat(fill[k].cells.pop_front(), fill[k + 1].cells.pop_front());
+    drain("full buffer");
+    check_counters("full buffer");
+  endtask
+
   // MAIN
   initial begin
     model = new(8);
@@ -1494,6 +1652,7 @@ module csu_tb;
       "lanes":          begin watchdog_cycles = 30000;  run_lanes();          end
       "partial":        begin watchdog_cycles = 60000;  run_partial();        end
       "idle":           begin watchdog_cycles = 10000;  run_idle();           end
+      "full_buffer":    begin watchdog_cycles = 30000;  run_full_buffer();    end
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
