@@ -44,10 +44,13 @@ define finish
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS = flow/synth.tcl flow/config.mk design.json $(RTL_FILES)
+# Synthesis reads only the top, files, include folders and defines of design.json, so a change to
+# the bench's part of it does not rerun the flow.
+SYNTH_INPUTS = flow/synth.tcl flow/config.mk $(RTL_FILES)
+SYNTH_DESIGN = $(shell jq -c '{top, files, inc, defines}' design.json)
 
 $(STAMPS)/synth.inputs: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(RTL_FILES))
+	$(call stamp,$(BUILD_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(SYNTH_DESIGN))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
