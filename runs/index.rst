@@ -98,3 +98,13 @@ area without fill, taps or macros.
      - 106,626
      - 15,418
      - :doc:`008-closure-on-the-frozen-outline`
+   * - 009
+     - release 1.1: clean-clone rebuild of run 008, full sign-off; bench, specification and shift view only
+     - +15.8 / +795.9 (extracted)
+     - 0
+     - +3.4 (FF, hclk, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 106,626
+     - 15,418
+     - :doc:`009-release-1.1`

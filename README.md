@@ -11,24 +11,30 @@ SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 The picture is the routed final database of run 008 (SRAMs along the north edge, the histogram buffer in
 the north-east corner, the cell stream on the west edge and the records on the east edge).
 
-**Status: signed off.** Run 008 built the block on the frozen outline, 259.20 x 172.80 um (44,789.8 um²),
-from an empty build folder on a new machine, with make rerunning each stage whose inputs changed. At
-commit 6a9b6c2, `make signoff` on its final database gave
+**Status: signed off, release 1.1.** Run 008 built the block on the frozen outline, 259.20 x 172.80 um
+(44,789.8 um²), and its layout is still the signed-off layout. Release 1.1 is commit 14ddba2. Since release
+1.0 it changes the interface specification, which now gives the exact `cell_ready` rule in blocks (Cell
+stream, Buffer and `cell_ready`), the testbench, which has a twelfth run, `full_buffer`, that drives the
+buffer to that limit and catches the bank-2 leak mutant, and the delivered shift SDC, with which OpenSTA
+alone now times every scan input. It changes no RTL, no functional SDC and no input of a layout stage.
+The synthesis stamp now hashes only the keys of `design.json` that synthesis reads, so that the bench's
+plusargs no longer rerun the flow. A clean clone, built from an empty build folder, rebuilt run 008's
+final database byte for byte (runs/009). On that database, in the clone at 14ddba2, `make signoff` gave
 
-    SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-and every project check passed on the same database. `signoff/pending` is empty and has been removed.
-`signoff run --release` also passed on it (`SIGNOFF PASS csu: 29 passed`, the record check against
-`runs/signoff.csv` included), so this is **release 1.0**: the commit that records run 008, whose RTL,
-constraints and flow are those of commit 6a9b6c2. `make views` built and read back every hand-off view
-from the same database. The RTL is frozen since run 006. The one change to synthesis since then, the
-word-by-word mapping of register arrays, renames flops only. It was made because the `rtl` check failed
-on it (runs/008). Nothing is open against the targets. The known weaknesses below stay open.
+and every project check passed. The lock is not applicable there only because the clone has no locked copy
+of the limits beside it. `make views` read back every hand-off view, and `signoff run --release` passed on
+the same database (`SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+`lock` and `record` included). Release 1.0 was the commit that recorded run 008, with the RTL, constraints
+and flow of commit 6a9b6c2. The RTL is frozen since run 006. Nothing is open against the targets. The known
+weaknesses below stay open.
 
 ## Targets
 
 Figures are from run 008 (`make signoff SIGNOFF_ARGS=--record`, recorded in `runs/signoff.csv`), taken on
-the final database after the ECO, unless the run column says otherwise.
+the final database after the ECO, unless the run column says otherwise. The release 1.1 rebuild (runs/009)
+gave every one of them again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,10 +45,10 @@ the final database after the ECO, unless the run column says otherwise.
 | Hold at FF, both modes | no negative slack | +3.4 ps (extracted) | run 008 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered | run 008 |
 | Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² | run 008 |
-| Cells | at most 104,000 (specification's ceiling) | 96,663 synthesized, 106,626 routed | run 008 |
+| Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (the routed database holds 106,626 with the tree, repair and hold buffers, which the ceiling does not bind) | run 008 |
 | SLVT share | at most 32% of cells | 16.6% (final) | run 008 |
 | Utilization | 53% at the frozen outline, within 1 point | 53.0% (final) | run 008 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run 008 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | release 1.1 (runs/009) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 008 |
 | Clock-gated flops | at least 90% | 98.8% (final) | run 008 |
 | Static IR drop | at most 2% per rail | 1.12% VDD, 1.27% VSS at 49.4 mW | run 008 |
@@ -75,9 +81,10 @@ make ci
 It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`,
 and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
 that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a clean clone of
-the commit that records run 008, with an empty HOME, took 6 minutes 46 seconds with the two parts side by
-side. CI on the landing of run 006 took 1,054 s. Both are inside the 20 minutes that we aim at.
+database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a
+clean clone of the release 1.1 commit, with an empty HOME, took 7 minutes 46 seconds with the two parts side
+by side (runs/009). CI on the landing of run 006 took 1,054 s. Both are inside the 20 minutes that we aim
+at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
 the final database, `make views` writes and reads back the hand-off views, `make picture` draws the
@@ -98,7 +105,7 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
 | `scripts/utilization.tcl` | utilization against 53% |
 | `scripts/operand_isolation.sh` | no multiplier operand change on an empty lane, partial-load run of the final netlist |
 | `scripts/check_floorplan.tcl` | the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers |
-| `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs, GDS, LEF and the Liberty models against the port budgets (`make views`) |
+| `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (`make views`) |
 | `scripts/hold_buffers.tcl` | hold buffers by the endpoint class that they serve, with the clock skew there (a report, no limit) |
 
 ## Tools
@@ -115,13 +122,16 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
 - The design is about twice the first estimate of 52,000 cells (runs/001). The split decision's one-stage
   map comparisons, the pass-1 bins with their snapshot and the cell store's queues in flip-flops drive it.
   The plan now takes the frozen RTL's 97,000 as the planned size.
-- Two mutants of the sign-off draw survive. One clocks the split's decision-queue entry 0 on the falling
+- One mutant of the sign-off draw survives. It clocks the split's decision-queue entry 0 on the falling
   edge, which changes nothing in a cycle-based simulation since its inputs hold for the whole cycle. The
-  other leaks one block of bank 2 (row 53) from the free bitmap. The interface specification gives the
-  buffer's capacity but not the exact `cell_ready` rule in blocks, so a one-block leak cannot be seen at
-  the ports.
+  one-block leak of bank 2 (row 53) that survived in release 1.0 is caught by the `full_buffer` run since
+  release 1.1, because `cell_ready` then falls one edge before the buffer term of the interface
+  specification says.
 - The testbench sees the ports only, so it cannot tell in which bank a block lands. The bank write-queue
-  case rests on the cell store's assertion that no queue overflows.
+  case rests on the cell store's assertion that no queue overflows. The exact fall of `cell_ready` in the
+  `full_buffer` run rests on the specification's statement that the banks stay balanced in that setting.
+  It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
+- The bench now has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
 - The `rtl` check proves all but 9 of 50,206 compare points. Those 9 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
@@ -135,5 +145,12 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
   not be used to repair both modes in one session, because the shift SDC's port delays collide with the
   functional ones.
 - The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
-  the fast model. OpenSTA passes no clock through an ICG whose SE is held high, so the delivered shift SDC
-  leaves most registers untimed in OpenSTA (see the integration notes).
+  the fast model.
+- The block's own shift SDC, which sign-off reads, holds `scan_en` at the port. OpenSTA passes no clock
+  through a clock gate whose SE pin is constant, so that form leaves the gated registers untimed in
+  OpenSTA (sign-off times them). The delivered shift SDC holds the scan flops' SE pins instead and times
+  every scan input. The block's SDC could not take the same form, because sign-off then treats `scan_en`
+  as a live port, and it enters the block through several buffers with no single port buffer.
+- The AHB inputs must hold their value for 84.4 ps after the `hclk` edge at the pin at FF (134.5 ps at
+  SS), against a budget that assumes no arrival before the mean clock arrival. The top must check its
+  earliest AHB arrivals against these figures (integration notes, Ports and budgets).
