@@ -19,7 +19,8 @@ export SLOW_LIB_FILES FAST_LIB_FILES FLOP_LIB_FILE MACRO_LIB_FILES DONT_USE_CELL
 export ABC_SCRIPT ADDER_EXTRA_MAP ABC_DRIVER_CELL ABC_LOAD_FF
 export TIEHI_CELL TIELO_CELL BUFFER_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y UTILIZATION_TARGET UTILIZATION_TOLERANCE
-export PLACE_DENSITY SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN MACRO_HOLD_UNCERTAINTY GRT_HOLD_MARGIN
+export PLACE_DENSITY SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
+export MACRO_CLOCK_ADVANCE REPAIR_HOLD_MARGIN REPAIR_SCAN_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
 
 YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
@@ -65,9 +66,12 @@ COMMON_INPUTS = flow/setup.tcl flow/config.mk flow/layout.mk $(FUNC_SDC)
 
 # Settings that the layout scripts take from the environment count as inputs too.
 LAYOUT_SETTINGS = DIE_AREA CORE_AREA PLACE_DENSITY MACRO_HALO_X MACRO_HALO_Y \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN MACRO_HOLD_UNCERTAINTY \
-  SIGNAL_LAYERS CLOCK_LAYERS
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN SIGNAL_LAYERS CLOCK_LAYERS
 LAYOUT_STAMP = $(OPENROAD_VERSION) $(NUM_THREADS) $(foreach setting,$(LAYOUT_SETTINGS),$(setting)=$($(setting)))
+
+# The tree and hold repair settings are read from the clock tree on.
+REPAIR_SETTINGS = MACRO_CLOCK_ADVANCE REPAIR_HOLD_MARGIN REPAIR_SCAN_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
+REPAIR_STAMP = $(LAYOUT_STAMP) $(foreach setting,$(REPAIR_SETTINGS),$(setting)=$($(setting)))
 
 $(STAMPS)/floorplan.inputs: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(COMMON_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb,$(LAYOUT_STAMP))
@@ -130,7 +134,7 @@ CTS_INPUT = $(if $(SCAN_ODB),$(SCAN_ODB),$(BUILD_DIR)/3_place.odb)
 BACK_END_INPUTS = flow/report.tcl $(COMMON_INPUTS)
 
 $(STAMPS)/cts.inputs: $(CTS_INPUT) flow/cts.tcl $(BACK_END_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_STAMP) $(CTS_INPUT))
+	$(call stamp,$(BUILD_DIR)/4_cts.odb,$(REPAIR_STAMP) $(CTS_INPUT))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -144,14 +148,8 @@ cts: $(BUILD_DIR)/4_cts.odb
 ROUTE_THREADS = 8
 ROUTE_STAMP = $(LAYOUT_STAMP) ROUTE_THREADS=$(ROUTE_THREADS)
 
-# Extraction read hold 9 ps worse than the global routes did at the scan and port flops, and
-# setup 6 ps worse (run 007a), so hold is repaired to 15 ps on global routes. Settings of this
-# stage alone count only from here on.
-GRT_HOLD_MARGIN = 15
-GRT_STAMP = $(LAYOUT_STAMP) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
-
 $(STAMPS)/grt.inputs: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(BACK_END_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_grt.odb,$(GRT_STAMP))
+	$(call stamp,$(BUILD_DIR)/5_grt.odb,$(REPAIR_STAMP))
 
 $(BUILD_DIR)/5_grt.odb: $(STAMPS)/grt.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -242,8 +240,8 @@ views: $(VIEWS)/$(TOP)_slow.lib
 SIGNOFF_JOBS = 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
-CHECK_SHELL = reset_xcheck scan_shift power_report operand_isolation
-CHECK_TCL = gating_share slvt_share utilization
+CHECK_SHELL = reset_xcheck scan_shift power_report full_load_power operand_isolation
+CHECK_TCL = gating_share slvt_share utilization hold_buffers
 
 signoff: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
@@ -256,6 +254,7 @@ signoff: $(BUILD_DIR)/final.odb
 	    reset_xcheck) arguments="$(BUILD_DIR)/final.v" ;; \
 	    scan_shift) arguments="$(BUILD_DIR)/final.odb" ;; \
 	    power_report) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef" ;; \
+	    full_load_power) arguments="build/checks/power/power.rpt" ;; \
 	    operand_isolation) arguments="$(BUILD_DIR)/final.v" ;; \
 	    *) arguments="" ;; \
 	  esac; \

@@ -12,7 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # The tester holds scan_en high for the whole shift, so every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The case is set on the scan flops' SE pins and not on the port, because OpenSTA passes no rising
+# edge through the kit's clock gate once its SE pin is constant. The gates are timed as open, and
+# scan_en is checked at their SE pins like any gate enable.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -308,16 +308,15 @@ repository.
        and in shift mode a setup and a hold check at every scan input
 
 The read-back results are in ``reports/7_views_*.rpt``, and a view that cannot be read makes ``make views``
-fail. The delivered SDC sources nothing, and differs from the block's own SDC in its port delays, in
-propagating the clocks unconditionally and, in shift mode, in where ``scan_en`` is held at 1. The block's
-shift SDC sets the case on the ``scan_en`` port. OpenSTA then passes no rising edge through a clock gate,
-because the gate's SE pin is constant, and leaves every register behind a gate untimed (160 of the 16,262
-scan inputs were timed with release 1.0's view). The delivered shift SDC sets the case on the scan flops'
-SE pins instead, so the gates are timed as open and ``scan_en`` is checked at their SE pins. With it, OpenSTA
-times the scan input of every scan flop for setup and hold, and the read-back fails on any scan input
-without both checks. The block's own shift SDC keeps the case on the port, because sign-off then counts
-``scan_en`` as a live input, and ``scan_en`` enters the block through several buffers rather than one port
-buffer (sign-off's port-buffer check failed on it in that trial).
+fail. The delivered SDC sources nothing, and differs from the block's own SDC only in its port delays and in
+propagating the clocks unconditionally. In shift mode both hold the scan flops' SE pins at 1 and leave the
+``scan_en`` port free. OpenSTA passes no rising edge through the kit's clock gate once its SE pin is
+constant, so a case on the port would leave every register behind a gate untimed (160 of the 16,262 scan
+inputs were timed with release 1.0's view). With the case on the SE pins the gates are timed as open, and
+``scan_en`` is checked at their SE pins like any gate enable. OpenSTA then times the scan input of every scan
+flop for setup and hold, and the read-back fails on any scan input without both checks. ``scan_en`` enters
+the block through a single port buffer, ``scan_en_port_buffer``, since release 1.2, so sign-off times exactly
+the shift constraints that are handed off.
 
 The Liberty models are written in function mode, each in a session that loads only its own corner, from
 the functional SDC without driving cells. Note the following limits of the models:

@@ -523,6 +523,19 @@ Clock structure
 macros' clock pins are balanced with the register tree, not on a tree of their own. ``hclk`` is a small tree
 in the south-west.
 
+Each SRAM hangs on the ungated part of the tree by a short chain of BUFx4, whose length is corrected until
+the clock pin lands at the registers' mean arrival at SS less an advance. The advance trades the SRAM's
+input paths against its output paths:
+
+- A bank's eight address pins are its setup-critical inputs, fed from the walkers' credit logic. The read
+  data goes into a walker's pointer register with 340 ps or more to spare, and no path runs from one SRAM to
+  another within a cycle. An earlier bank clock moves slack from the address path to the read path and gives
+  the write data pins, which need 50 ps of hold, the same amount less to find in hold buffers.
+- Before repair the banks' address paths were 22 to 42 ps short of setup, so the banks take no advance.
+- The histogram buffer has no address loop and 138 ps of input setup before repair, so it takes 60 ps.
+
+The figures are in runs/010.
+
 Placement
 ~~~~~~~~~
 
@@ -530,6 +543,11 @@ Global placement is the plain routability-driven placement at a target density o
 density planned for a region. The stage stops if the target is less than 0.05 above the uniform density,
 which is 0.44 on the trial outline. Timing is left to the repair that follows (port buffers, design rule
 repair, setup repair with a 20 ps margin, hold repair with a 10 ps margin) and to detailed placement.
+
+After the tree and again on global routes, hold is repaired to a margin for each class of endpoint. Each
+margin is the ECO's 5 ps target on extracted parasitics plus the 95th percentile of that class's loss from
+global routes to extraction in run 008: 8 ps on scan inputs, 13 ps on all other endpoints, and 12 ps more
+on the SRAM inputs, given as hold uncertainty on their clock pins. The ECO repairs the rest.
 
 We dropped timing-driven global placement because it took 2,660 s on the ``MAP_SIDE`` 8 netlist, mostly in
 its rebuffering passes, which CI cannot carry. The plain placement with repair met setup and hold with ideal
@@ -605,6 +623,10 @@ not handle the ASAP7 flops. Scan is full. ``make scan`` stitches the placed data
   first two of ``csu_reset_sync``), so such a stage never drives a port. The chain's last other flop moves
   to the end instead.
 - The RTL ties ``scan_out`` low, and the stitch replaces the tie with a buffer from the chain's last flop.
+- Once the clock tree is built, each chain is reordered within every stretch that stays inside a 16 um
+  box, so that the runs of one clock gate come in falling order of their clock arrival at FF. A hop
+  between gates then goes from a later branch to an earlier one and needs no hold buffer. Lengths, ends
+  and parity stay as stitched.
 
 The ``SDFHx*`` twins have only a QN output, so every stage inverts. A chain of odd length (chains 0 to 5)
 returns its scan input inverted, and one of even length (chains 6 and 7) returns it unchanged.

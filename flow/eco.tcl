@@ -50,8 +50,6 @@ extract $build/5_eco_before.spef
 report_slack_table $reports/5_eco_before_timing.rpt
 set electrical_before [report_routed_electrical $reports/5_eco_before_electrical.rpt]
 
-# The ECO runs only where sign-off would fail: a negative slack at either corner or an
-# electrical violation.
 proc worst_slack {corner check} {
   set worst [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack]
   if {![llength $worst]} {
@@ -64,16 +62,8 @@ set hold_before [worst_slack fast min]
 # Hold is repaired to 5 ps, because flat timing at the top can read hold inside a block a few ps
 # worse than the block alone. Run 008 left detailed routing with 0.3 ps on a scan input.
 set hold_target 5.0
-if {$setup_before >= 0 && $hold_before >= $hold_target && $electrical_before == 0} {
-  puts "ECO: nothing to repair (setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps)"
-  write_db $build/5_eco.odb
-  file copy -force $reports/5_eco_before_timing.rpt $reports/5_eco_timing.rpt
-  file copy -force $reports/5_eco_before_electrical.rpt $reports/5_eco_electrical.rpt
-  file copy -force $build/5_eco_before.spef $build/5_eco_after.spef
-  report_area $reports/5_eco_area.rpt
-  puts "ECO: done in [expr {[clock seconds] - $start}] s"
-  exit
-}
+# Setup is brought to the 20 ps margin of the earlier repairs where a faster flavour can do it.
+set setup_target 20.0
 
 # STATE BEFORE THE EDITS
 proc is_fill {master} {
@@ -256,8 +246,103 @@ proc swap_along_paths {corner check target steps guard_corner guard_check} {
   return $swaps
 }
 
+# POWER RECOVERY
+# Combinational cells move one flavour slower (SL to L, then L to R) where every path through them
+# keeps 60 ps of setup. A cell on a path that then ends below 20 ps goes back, nearest the endpoint
+# first, until no path ends below 20 ps or below the block's worst slack before the swaps. A
+# swapped driver of a pin over its slew or capacitance limit goes back too, and a step that does
+# not settle in 20 rounds is undone. Flops keep their flavour: with them the step from LVT to RVT
+# left 10.5 ps on run 008 and was undone (runs/011). An RVT cell draws about a tenth less internal
+# power than its LVT twin, and an LVT cell a quarter less than its SLVT twin, at the same size.
+proc cell_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc endpoint_cell {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    return {}
+  }
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc recover_power {margin guard floor} {
+  set block [ord::get_db_block]
+  set kept 0
+  foreach {from to} {SL L L R} {
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [is_fill $master] || [drives_clock $inst]
+          || [lindex [flavour_of [$master getName]] 1] ne $from || [cell_setup_slack $inst] < $margin + $guard} {
+        continue
+      }
+      dict set swapped [$inst getName] 1
+    }
+    dict for {name value} $swapped {
+      swap_flavour [$block findInst $name] $to
+    }
+    set reverted 0
+    for {set round 0} {$round < 20 && [worst_slack slow max] < $floor} {incr round} {
+      foreach {endpoint names} [failing_paths slow max $margin] {
+        foreach name [concat [endpoint_cell $endpoint] $names] {
+          if {[dict exists $swapped $name]} {
+            swap_flavour [$block findInst $name] $from
+            dict unset swapped $name
+            incr reverted
+          }
+        }
+      }
+    }
+    tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set driver_name [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $swapped $driver_name]} {
+          swap_flavour [$block findInst $driver_name] $from
+          dict unset swapped $driver_name
+          incr reverted
+        }
+      }
+    }
+    if {[worst_slack slow max] < $floor} {
+      puts "ECO: power recovery $from to $to left setup at [format %.1f [worst_slack slow max]] ps and is undone"
+      dict for {name value} $swapped {
+        swap_flavour [$block findInst $name] $from
+      }
+      incr reverted [dict size $swapped]
+      set swapped [dict create]
+    }
+    puts "ECO: power recovery $from to $to, [expr {[dict size $swapped] + $reverted}] swapped, $reverted back"
+    incr kept [dict size $swapped]
+  }
+  return $kept
+}
+
+set power_swaps [recover_power $setup_target 40.0 [expr {min($setup_target, $setup_before)}]]
+puts "ECO: $power_swaps threshold swaps for power, setup [format %.1f [worst_slack slow max]] ps"
+
 # Setup: one flavour faster, guarded by hold at the fast corner.
-set setup_swaps [swap_along_paths slow max 0.0 {R L L SL} fast min]
+set setup_swaps [swap_along_paths slow max $setup_target {R L L SL} fast min]
 
 # Slew: the driver of each pin over its limit goes to the fastest flavour.
 # The pins come from the violator list that the electrical report wrote above.
@@ -421,7 +506,7 @@ if {$rerouted > 0} {
   # New and rerouted wires differ from the resizer's estimates, so the swaps run once more on
   # extracted parasitics. They change no wire, and the extraction stays valid.
   extract $build/5_eco_after.spef
-  set setup_swaps [swap_along_paths slow max 0.0 {R L L SL} fast min]
+  set setup_swaps [swap_along_paths slow max $setup_target {R L L SL} fast min]
   set hold_swaps [swap_along_paths fast min $hold_target {SL L L R} slow max]
   puts "ECO: after routing, $setup_swaps threshold swaps for setup, $hold_swaps for hold"
 } else {

@@ -36,7 +36,7 @@ report_slack_table $reports/5_grt_pre_repair_timing.rpt
 set instances [llength [$block getInsts]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_hold $::env(GRT_HOLD_MARGIN)
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

@@ -28,5 +28,17 @@ HOLD_SLACK_MARGIN  = 10
 # read none (run 006), so slew and capacitance are repaired 20% inside their limits.
 SLEW_MARGIN = 20
 CAP_MARGIN  = 20
-# The SDC's 8 ps of hold uncertainty plus 20 ps, on the SRAM clock pins while hold is repaired.
-MACRO_HOLD_UNCERTAINTY = 28
+
+# CLOCK TREE
+# The SRAMs' clocks are brought to the registers' mean arrival at SS less this advance (ps), which
+# moves slack from their input paths to their output paths (doc/plan.rst, "Clock structure").
+MACRO_CLOCK_ADVANCE = fakeram_256x128=0 fakeram7_64x256=60
+
+# HOLD REPAIR
+# After the tree and on global routes, each class of endpoint is repaired to the ECO's 5 ps plus
+# the 95th percentile of its hold loss from global routes to extraction in run 008 (runs/010): 2.5 ps
+# on scan inputs and 7.9 ps on register inputs. The SRAM inputs lose 20.2 ps, so their clock pins
+# carry 12 ps of hold uncertainty beyond the SDC's 8 ps meanwhile, on top of the 13 ps margin.
+REPAIR_HOLD_MARGIN      = 13
+REPAIR_SCAN_HOLD_MARGIN = 8
+MACRO_HOLD_UNCERTAINTY  = 20

@@ -54,10 +54,11 @@ proc read_constraints {sdc} {
   }
 }
 
-# REPAIR MARGINS
-# Hold at the SRAM inputs lost up to 12 ps from global routing to extraction in run 006, more
-# than the registers did, so their clock pins carry extra hold uncertainty while hold is
-# repaired. The value replaces the SDC's own uncertainty on those pins and includes it.
+# HOLD REPAIR
+# Each endpoint class is repaired to its own margin (flow/layout.mk). The scan inputs lose the
+# least from global routes to extraction, so the other endpoints are repaired first with the scan
+# inputs cut, and then every endpoint to the scan inputs' margin. The SRAM clock pins carry extra
+# hold uncertainty meanwhile, which replaces the SDC's own on those pins and includes it.
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -68,10 +69,14 @@ proc macro_clock_pins {} {
   return $pins
 }
 
-proc repair_hold {margin} {
+proc repair_hold {} {
   set pins [macro_clock_pins]
+  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
   set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $pins
-  tee -variable log [list repair_timing -hold -hold_margin $margin]
+  set_false_path -hold -to $scan_inputs
+  tee -variable others [list repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)]
+  unset_path_exceptions -hold -to $scan_inputs
+  tee -variable scan [list repair_timing -hold -hold_margin $::env(REPAIR_SCAN_HOLD_MARGIN)]
   unset_clock_uncertainty -hold $pins
-  return $log
+  return "$others\n$scan"
 }

@@ -77,20 +77,14 @@ foreach {line variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_a
   set text [string map [list "{*}\$$variable " "-clock $clock -reference_pin \[get_pins {$pin}\] "] $text]
   puts "VIEWS: $view, $clock: reference pin $pin, mean arrival $slow ps at SS, $fast ps at FF"
 }
-# The timer passes no rising edge through the kit's clock gate once its SE pin is constant, so
-# with the case on the port it would leave every register behind a gate untimed in shift mode.
-# The delivered copy sets the case on the scan flops' SE pins and leaves the gates' SE pins free,
-# which times the gates as open and checks scan_en at them like any gate enable.
+# The shift SDC must hold the scan flops' SE pins and leave the port free, so that the gates are
+# timed as open in any timer.
 if {$view eq "shift"} {
   set port_case {set_case_analysis 1 [get_ports scan_en]}
   set pin_case {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]}
-  if {[string first $port_case $text] < 0} {
-    error "the shift SDC has no line '$port_case'"
+  if {[string first $port_case $text] >= 0 || [string first $pin_case $text] < 0} {
+    error "the shift SDC must hold the scan flops' SE pins with '$pin_case' and not the port"
   }
-  set comment "# The case is set on the scan flops' SE pins and not on the port, because OpenSTA passes no\n"
-  append comment "# rising edge through the kit's clock gate once its SE pin is constant. The gates are timed as\n"
-  append comment "# open, and scan_en is checked at their SE pins like any gate enable."
-  set text [string map [list $port_case "$comment\n$pin_case"] $text]
 }
 
 foreach leftover {at_mean_arrival /opt/signoff clock_tree_built "{*}"} {

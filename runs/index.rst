@@ -108,3 +108,23 @@ area without fill, taps or macros.
      - 106,626
      - 15,418
      - :doc:`009-release-1.1`
+   * - 010
+     - analysis of run 008's databases: power by part and unit, hold loss by endpoint class, scan hops, SRAM clocks
+     - +15.8 / +795.9 (run 008)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`010-recovery-analysis`
+   * - 011
+     - trials from run 008's stitched placement to global route (margins, scan order, trees), power swaps on run 008
+     - +19.9 / +760.2 (B2, global routes)
+     - 0
+     - +7.9 (FF, clk, B2)
+     - 0
+     - not routed
+     - 103,771 (B2)
+     - 15,256 (B2)
+     - :doc:`011-recovery-trials`

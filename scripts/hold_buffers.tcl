@@ -137,3 +137,11 @@ if {$total_buffers != [llength $buffers]} {
   puts "ERROR: [llength $buffers] hold buffers found, [expr {$total_buffers}] classified"
   exit 1
 }
+
+# TARGET
+# Release 1.2 keeps at most 3,000 hold buffers on the final database, against 6,023 in run 008.
+set limit 3000
+puts "hold_buffers $total_buffers <=$limit [expr {$total_buffers <= $limit ? "PASS" : "FAIL"}]"
+if {$total_buffers > $limit} {
+  exit 1
+}
