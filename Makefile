@@ -26,7 +26,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views signoff ci ci-checks ci-layout clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold signoff ci ci-checks ci-layout clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -231,6 +231,15 @@ $(VIEWS)/$(TOP)_slow.lib: $(STAMPS)/views.inputs
 	$(finish)
 
 views: $(VIEWS)/$(TOP)_slow.lib
+
+# The inputs' hold requirement after the clock edge at the pin, one corner a session, from the
+# delivered views, for the integration notes (Ports and budgets).
+input-hold: $(VIEWS)/$(TOP)_slow.lib
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+	  CORNER=$$corner sta -no_init -exit scripts/input_hold.tcl 2>&1 | tee $(LOGS)/7_input_hold_$$corner.log || exit 1; \
+	done
+	grep -h '^INPUT_HOLD' $(LOGS)/7_input_hold_slow.log $(LOGS)/7_input_hold_fast.log > $(REPORTS)/7_input_hold.rpt
 
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run

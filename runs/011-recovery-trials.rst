@@ -13,67 +13,74 @@ Every trial has the per-class hold margins (8 ps on scan inputs, 13 ps elsewhere
 inputs), the scan reorder after the tree, the single ``scan_en`` port buffer, and an advance of 60 ps for
 the histogram buffer.
 
+Hold buffers are counted as instances named ``hold<N>`` in the database after each stage, placement's 344
+included. The resizer's own ``Inserted N hold buffers`` lines count fewer than it places (674 against
+2,677 in run 012's tree stage), so they are not used.
+
 .. list-table::
    :header-rows: 1
 
    * - Trial
      - Tree
-     - Hold buffers, tree stage
-     - Hold buffers, global route
+     - Hold buffers after the tree
+     - Hold buffers after global route
      - Setup / hold, global route
      - Utilization
      - Clock power
    * - run 008
      - LVT, root BUFx16f
-     - 2,661
-     - 2,497
+     - 3,559
+     - 6,023
      - +19.5 / +14.6 ps
      - 53.0%
      - 9.60 mW
    * - B2
      - as run 008
-     - 716
-     - 540
+     - 3,153
+     - 3,662
      - +19.9 / +7.9 ps
      - 52.2%
      - 9.29 mW
    * - C2
      - tree buffer BUFx8
-     - 795
-     - 329
+     - 2,275
+     - 2,583
      - +0.7 / +8.0 ps
      - 51.9%
      - 9.11 mW
    * - E
      - root buffer BUFx8
-     - 2,250
-     - 390
+     - 2,594
+     - 2,970
      - +11.0 / +8.0 ps
      - 51.7%
      - 7.21 mW
    * - G
      - RVT buffers, LVT SRAM chains
-     - 3,363
+     - 3,707
      - not run
      -
      - 52.3% (tree stage)
      - 8.77 mW
    * - G2
      - RVT buffers and SRAM chains
-     - 2,473 in the first pass, stopped
+     - stopped in the tree stage's repair
      - not run
      -
      -
      -
 
-- B2 cut the hold buffers of the tree stage from 2,661 to 716 and those of global route from 2,497 to
-  540, with setup as in run 008. Global route took 491 s against 1,565 s.
-- The builder takes the root buffer for every branch above the sink clusters, so ``-tree_buf`` changed
-  little (C2), and a BUFx8 root buffer (E) saved a quarter of the clock power. E took 215 um² of
+- B2 cut the hold buffers after global route from 6,023 to 3,662, with setup as in run 008. Global
+  route added 509 against 2,464 and took 491 s against 1,565 s. The tree stage still places most of them.
+- The builder takes the root buffer for every branch above the sink clusters. ``-tree_buf BUFx8`` (C2)
+  left those BUFx16f in place but changed the levels above them. It saved 1,079 hold buffers and cost
+  19 ps of setup, and the utilization fell to 51.9%.
+- A BUFx8 root buffer (E) saved a quarter of the clock power and 692 hold buffers. It took 215 um² of
   BUFx16f out and left the utilization at 51.7%, below the 52% that the target allows, so the tree keeps
   its BUFx16f.
-- An RVT tree draws 6% less (G), but it drew 2,500 to 3,400 hold buffers in the tree stage, mostly on
-  register and SRAM inputs, with or without RVT SRAM chains.
+- An RVT tree draws 6% less (G), but it took more hold buffers than any other tree. With RVT SRAM chains
+  as well (G2), the first of the tree stage's two hold passes had 2,473 endpoints to repair, against 88 in
+  B2.
 
 SRAM chains
 -----------
@@ -81,7 +88,7 @@ SRAM chains
 B2's single correction of the chain lengths left the banks 12 to 47 ps late. The chains are now corrected
 up to three times against the registers' mean as it stands after each change, since the chains load the
 tree. A trial that also moved a chain to a new tap when one stage was too many took the histogram
-buffer's chain to the ``clk`` port net, 259 um away, and made every register later; taps are now kept
+buffer's chain to the ``clk`` port net, 259 um away, and made every register later. Taps are now kept
 within 80 um. With the final code the SRAMs land at +37.8 (histogram buffer, against its advance of
 60 ps), +11.6, -1.6, +11.1 and +22.2 ps from their targets.
 

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set input [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/4_cts.odb"}]
 if {![file readable $input]} {
-  puts "ERROR: cannot read $input"
-  exit 1
+  puts "hold_buffers: cannot run: cannot read $input"
+  exit 2
 }
 load_design $input
 set ::clock_tree_built 1
@@ -134,8 +134,8 @@ puts $report [format "%-18s %8d %10d" all $total_buffers [dict size $endpoints]]
 close $report
 puts "HOLD BUFFERS: $total_buffers buffers for [dict size $endpoints] endpoints, see $reports/hold_buffers.rpt"
 if {$total_buffers != [llength $buffers]} {
-  puts "ERROR: [llength $buffers] hold buffers found, [expr {$total_buffers}] classified"
-  exit 1
+  puts "hold_buffers: cannot run: [llength $buffers] hold buffers found, $total_buffers classified"
+  exit 2
 }
 
 # TARGET
