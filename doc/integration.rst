@@ -6,7 +6,7 @@ trigger processor uses six instances, one per 60-degree endcap sector. What is s
 registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
 Every view is built by ``make views`` from the final routed database of the checkout and read back once
-before the target ends. The figures below are those of run 008, which signed off.
+before the target ends. The figures below are those of run 012, the layout of release 1.2.
 
 Outline and pins
 ----------------
@@ -50,7 +50,7 @@ on the north edge. Pins are 0.1 um deep on their routing tracks, and the LEF giv
      - x 155.09 to 231.55
 
 The spans are those of the frozen-outline floorplan. The LEF read-back of ``make views`` checks every pin's
-side and layer against them (``reports/7_views_block.rpt``, run 008).
+side and layer against them (``reports/7_views_block.rpt``, run 012).
 
 The chip must keep the clusterer close to the west edge and the sorter close to the east edge, because
 the cell stream leaves the block only about 320 ps of its cycle (see Ports and budgets).
@@ -80,11 +80,11 @@ A chip with a different bump plan over the block needs a new IR analysis.
      - Static drop, block only
      - At a power of
    * - VDD
-     - 1.12% (7.8 mV), run 008
-     - 49.4 mW at TT on the workload, SRAMs as estimated
+     - 1.09% (7.6 mV), run 012
+     - 48.9 mW at TT on the workload, SRAMs as estimated
    * - VSS
-     - 1.27% (8.9 mV), run 008
-     - 49.4 mW at TT on the workload, SRAMs as estimated
+     - 1.24% (8.7 mV), run 012
+     - 48.9 mW at TT on the workload, SRAMs as estimated
 
 The specification's 2% per rail (14 mV of 0.7 V) is met by the block alone, fed at its M9 pins as above.
 The chip's own drop to those pins adds to the block's, so the chip must keep its share to what the 2%
@@ -106,21 +106,21 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 30 ps
-     - 372.1 ps (run 008)
-     - 220.8 ps (run 008)
+     - 368.5 ps (run 012)
+     - 218.8 ps (run 012)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 75 ps
-     - 165.5 ps (run 008)
-     - 96.3 ps (run 008)
+     - 165.2 ps (run 012)
+     - 96.4 ps (run 012)
 
 The mean arrival is the insertion delay that the top must balance. The block's registers see each clock on
 average that long after its pin, so the chip clock must reach ``clk`` that much earlier than it reaches the
 clusterer's and the sorter's registers, and ``hclk`` that much earlier than the AHB master's. The skew
-inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 008
-the registers on ``clk`` see the clock 331.6 to 405.0 ps after the pin at SS (196.4 to 243.3 ps at FF), and
-the SRAM clock pins lie 6.8 to 17.9 ps after the mean at SS.
+inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 012
+the registers on ``clk`` see the clock 329.4 to 400.1 ps after the pin at SS (194.9 to 242.5 ps at FF). The
+SRAM clock pins lie 16.7 ps before the mean (the histogram buffer) to 24.8 ps after it (bank 3) at SS.
 
 The two clocks need no phase or frequency relation. Every crossing between them is inside the block (the
 configuration and status handshakes). The block's constraints bound those paths to 1 ns without clock
@@ -168,8 +168,10 @@ edge and must stay valid for L ps after it.
 
 The block's own hold requirement at its inputs is given below as a time after the clock edge at the block
 pin, so that the top can check it directly against its earliest arrivals. It is the worst input of each
-interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 008 with the input delays
-set to 0 at the clock pin, and includes the 8 ps hold uncertainty and the OCV derates.
+interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 012 with the input delays
+set to 0 at the clock pin, one corner a session (``make input-hold``, ``reports/7_input_hold.rpt``), and
+includes the 8 ps hold uncertainty and the OCV derates. 22 of the 52 AHB inputs have no hold path, since the
+block does not read them (``haddr[1:0]``, ``htrans[0]``, ``hsize``, ``hwdata[31:16]``).
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +182,22 @@ set to 0 at the clock pin, and includes the 8 ps hold uncertainty and the OCV de
      - Hold after the pin edge, FF
    * - AHB inputs
      - ``hclk``
-     - 134.5 ps (``hwdata[1]``)
-     - 83.9 ps (``haddr[10]``)
+     - 123.1 ps (``haddr[11]``)
+     - 82.9 ps (``haddr[11]``)
    * - ``cell_data``, ``cell_valid``
      - ``clk``
-     - 285.0 ps (``cell_data[92]``)
-     - 184.4 ps (``cell_data[92]``)
+     - 275.5 ps (``cell_data[14]``)
+     - 181.4 ps (``cell_data[14]``)
    * - ``sub_ready``
      - ``clk``
-     - 279.1 ps
-     - 171.8 ps
+     - 284.8 ps
+     - 177.4 ps
 
 The budgets above assume no arrival before L, which is later than each of these figures. The AHB inputs
-have the least to spare: at FF they may change no earlier than 83.9 ps after the ``hclk`` edge at the pin,
-3.9 ps before the early arrival of the reference register. Sign-off's own extraction reads this path
-0.5 ps worse (3.4 ps of slack), so the top should allow 84.4 ps.
+have the least to spare: at FF they may change no earlier than 82.9 ps after the ``hclk`` edge at the pin,
+5.1 ps before the early arrival of the reference register. Sign-off's own extraction reads this path
+0.6 ps worse (4.5 ps of slack, ``haddr[11]`` to ``u_regs.read_pending_reg``), so the top should allow
+83.5 ps.
 
 The AHB window is 4 KB (``haddr[11:0]``). The chip decoder asserts ``hsel`` for it. Every access completes
 with no wait state and an OKAY response, and ``hsize`` is not decoded. ``hreadyout``, ``hresp`` and
@@ -262,9 +265,12 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
      - ``clk``
      - as shifted in (even length)
 
-The stitch of run 008 gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all),
-with 51 mm of chain wire. Within 16 um tiles a chain takes one clock gate's registers at a time. Every stage inverts, because the scan flops have only a QN output, so
-the parity in the table follows from the length and the patterns must allow for it.
+The stitch gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all). Within 16 um
+tiles a chain takes one clock gate's registers at a time. Since release 1.2 the chains are reordered once the
+tree is built: within each 16 um stretch, the runs of one gate go in falling order of their clock arrival
+at FF, with the lengths, ends and parity of the stitch. In run 012 that took the chain wire from 49.1 to
+51.9 mm (``reports/4_cts_scan_order.rpt``). Every stage inverts, because the scan flops have only a QN
+output, so the parity in the table follows from the length and the patterns must allow for it.
 
 - Chain 0 starts with the 205 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
   ``hclk``, open while it is low, follows the last of them, and ``clk`` flops make up the rest of the chain.
@@ -340,9 +346,9 @@ SRAM part of every power figure are therefore estimates.
 Known weaknesses
 ----------------
 
-- The block signed off in run 008 with hold margins of 3.4 ps at FF (``haddr[10]`` to
-  ``u_regs.read_pending_reg``) and setup of 15.8 ps at SS. The AHB inputs must hold their value for
-  84.4 ps after the ``hclk`` edge at the pin at FF and 134.5 ps at SS (Ports and budgets), and the top must
+- The block signed off in run 012 with hold margins of 4.5 ps at FF (``haddr[11]`` to
+  ``u_regs.read_pending_reg``) and setup of 20.3 ps at SS. The AHB inputs must hold their value for
+  83.5 ps after the ``hclk`` edge at the pin at FF and 123.1 ps at SS (Ports and budgets), and the top must
   check its earliest AHB arrivals against these figures.
 - The ``rtl`` check rests 9 of 50,206 compare points (carry bits of the pass-2 lanes' carry-save outputs)
   on 20,000 random cycles rather than a proof.

@@ -128,3 +128,13 @@ area without fill, taps or macros.
      - 103,771 (B2)
      - 15,256 (B2)
      - :doc:`011-recovery-trials`
+   * - 012
+     - release 1.2: from synthesis on the frozen outline with the recovery flow, ECO with power swaps, GDS, full sign-off
+     - +20.3 / +755.2 (extracted)
+     - 0
+     - +4.5 (FF, hclk, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 103,568
+     - 15,069
+     - :doc:`012-release-1.2`

@@ -13,16 +13,16 @@ csu,bench_partial_cells_per_cycle,0.499
 csu,bench_partial_end_ns,12631
 csu,bench_partial_start_ns,103
 csu,bench_ready_after_core_reset,13
-csu,cell_area_um2,15418.4
+csu,cell_area_um2,15069.3
 csu,core_area_um2,42942.2
 csu,die_area_um2,44789.8
 csu,excepted_endpoints,344
 csu,exceptions,11
-csu,hold_slack_ns,0.00343
+csu,hold_slack_ns,0.004486
 csu,max_delays_ns,1.5
 csu,period_ns,1
-csu,power_mw,49.4143
-csu,setup_slack_ns,0.015822
+csu,power_mw,48.8696
+csu,setup_slack_ns,0.02032
 csu,synth_cells,96663
-csu,timed_endpoints,67352
-csu,wire_length_um,725037
+csu,timed_endpoints,67597
+csu,wire_length_um,725881

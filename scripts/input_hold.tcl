@@ -3,8 +3,10 @@
 # netlist, SPEF and functional SDC in build/<top>/views. Every input delay of an interface is set to
 # 0 at the clock pin, so the worst hold slack of an input, negated, is how long after the pin edge the
 # input must stay stable. The SDC's hold uncertainty and derates stay in.
-# Prints one line an interface: "INPUT_HOLD corner interface clock requirement_ps worst_port".
-# Exits 2 when it cannot run, or when an input of an interface has no hold path.
+# Prints one line an interface: "INPUT_HOLD corner interface clock requirement_ps worst_port
+# timed_ports of ports", followed by the inputs without a hold path (inputs that the design
+# does not read, such as the byte address bits). Exits 2 when it cannot run, or when no input of an
+# interface has a hold path.
 
 proc stop {message} {
   puts "input_hold: cannot run: $message"
@@ -51,10 +53,12 @@ foreach {name clock patterns} $interfaces {
   set_input_delay -min 0 -clock $clock $ports
   set worst ""
   set worst_port ""
+  set untimed {}
   foreach port $ports {
     set paths [find_timing_paths -from $port -path_delay min]
     if {![llength $paths]} {
-      stop "[get_full_name $port] has no hold path"
+      lappend untimed [get_full_name $port]
+      continue
     }
     set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
     if {$worst eq "" || $slack < $worst} {
@@ -62,5 +66,10 @@ foreach {name clock patterns} $interfaces {
       set worst_port [get_full_name $port]
     }
   }
-  puts [format "INPUT_HOLD %s {%s} %s %.1f %s" $corner $name $clock [expr {-$worst}] $worst_port]
+  if {$worst eq ""} {
+    stop "no input of $name has a hold path"
+  }
+  set timed [expr {[llength $ports] - [llength $untimed]}]
+  puts [format "INPUT_HOLD %s {%s} %s %.1f %s %d of %d; without a hold path: %s" $corner $name $clock \
+    [expr {-$worst}] $worst_port $timed [llength $ports] [join $untimed " "]]
 }

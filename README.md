@@ -6,57 +6,78 @@ four single-port SRAM banks, walks every closed cluster twice, and sends one or 
 with exact energy moments for each cluster. It is a flat ASAP7 block, `csu_top`, at 1.0 GHz with five
 SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 
-![Routed layout of run 008](doc/layout.png)
+![Routed layout of run 012](doc/layout.png)
 
-The picture is the routed final database of run 008 (SRAMs along the north edge, the histogram buffer in
-the north-east corner, the cell stream on the west edge and the records on the east edge).
+The picture is the routed final database of run 012, the layout of release 1.2 (SRAMs along the north
+edge, the histogram buffer in the north-east corner, the cell stream on the west edge and the records on
+the east edge).
 
-**Status: signed off, release 1.1.** Run 008 built the block on the frozen outline, 259.20 x 172.80 um
-(44,789.8 um²), and its layout is still the signed-off layout. Release 1.1 is commit 14ddba2. Since release
-1.0 it changes the interface specification, which now gives the exact `cell_ready` rule in blocks (Cell
-stream, Buffer and `cell_ready`), the testbench, which has a twelfth run, `full_buffer`, that drives the
-buffer to that limit and catches the bank-2 leak mutant, and the delivered shift SDC, with which OpenSTA
-alone now times every scan input. It changes no RTL, no functional SDC and no input of a layout stage.
-The synthesis stamp now hashes only the keys of `design.json` that synthesis reads, so that the bench's
-plusargs no longer rerun the flow. A clean clone, built from an empty build folder, rebuilt run 008's
-final database byte for byte (runs/009). On that database, in the clone at 14ddba2, `make signoff` gave
+**Status: release 1.2, signed off, with both of its own recovery targets open.** Run 012 built the block
+from an empty build folder on the frozen outline, 259.20 x 172.80 um (44,789.8 um²), with the RTL,
+testbench and functional SDC of release 1.1 and the recovery flow of commit 2066dae: hold repair to a
+margin per endpoint class, SRAM clock chains landed on the registers' mean, scan chains reordered by clock
+arrival after the tree, a single `scan_en` port buffer, and threshold swaps for power in the ECO
+(runs/010, runs/011, runs/012). Release 1.2 is commit 6a31d73, whose layout stages' inputs are those of
+2066dae. On run 012's database, in a clean clone at 6a31d73, `make signoff SIGNOFF_ARGS=--record` gave
 
-    SIGNOFF PASS csu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: open (listed in signoff/pending): full_load_power hold_buffers
 
-and every project check passed. The lock is not applicable there only because the clone has no locked copy
-of the limits beside it. `make views` read back every hand-off view, and `signoff run --release` passed on
-the same database (`SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-`lock` and `record` included). Release 1.0 was the commit that recorded run 008, with the RTL, constraints
-and flow of commit 6a9b6c2. The RTL is frozen since run 006. Nothing is open against the targets. The known
-weaknesses below stay open.
+Every other project check passed: reset X-check, scan shift, idle 10.9% and partial 36.1%, operand
+isolation, gating 98.8%, SLVT 3.1% and utilization 52.2%. `make views` read back every hand-off view, and
+`signoff run --release` passed on the same database (`SIGNOFF PASS csu: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, `lock` and `record` included).
+
+Against release 1.1 (run 008), standard-cell power at full load fell 2.1%, to 25.429 mW, and the hold
+buffers from 6,024 to 3,459, but the release's targets are 24.69 mW and 3,000. `signoff/pending` lists both
+as open, with their cause: every tree that reached the hold-buffer target in runs/011, and the one change
+large enough for the power target (a BUFx8 root buffer), took utilization below the 52% that the frozen
+outline allows. The block's own shift SDC, which sign-off reads, now holds the scan flops' SE pins at 1, as
+the delivered one does. Release 1.1 (commit 14ddba2, run 008's layout) is described in runs/009.
+
+| Figure | Release 1.1 (run 008) | Release 1.2 (run 012) |
+|---|---|---|
+| Standard-cell power at full load, TT | 25.987 mW | 25.429 mW |
+| of it: clock tree and gates, registers, logic | 6.707, 7.589, 11.692 mW | 6.669, 7.601, 11.160 mW |
+| Idle and partial power, share of full load | 11.5%, 36.4% | 10.9%, 36.1% |
+| Hold buffers: SRAM inputs, register D, scan SI, all | 2,317, 1,066, 2,635, 6,024 | 1,850, 871, 738, 3,459 |
+| Cells on the final database | 106,626 | 103,568 |
+| Standard-cell area without taps (sign-off's `cell_area_um2`), utilization | 15,418.4 um², 53.0% | 15,069.3 um², 52.2% |
+| SLVT share | 16.6% | 3.1% |
+| Setup at SS (clk), hold at FF, sign-off | +15.8 ps, +3.4 ps | +20.3 ps, +4.5 ps |
+| Workload power with the SRAMs (sign-off, estimate) | 49.41 mW | 48.87 mW |
+| Register arrival on `clk` at SS: mean, spread | 372.1, 73.4 ps | 368.5, 70.7 ps |
 
 ## Targets
 
-Figures are from run 008 (`make signoff SIGNOFF_ARGS=--record`, recorded in `runs/signoff.csv`), taken on
-the final database after the ECO, unless the run column says otherwise. The release 1.1 rebuild (runs/009)
-gave every one of them again.
+Figures are from run 012 (`make signoff SIGNOFF_ARGS=--record` in a clean clone at 6a31d73, recorded in
+`runs/signoff.csv`), taken on the final database after the ECO, unless the run column says otherwise.
+The last two rows are release 1.2's own targets, which the locked limits don't carry. Run 008's figures
+are in runs/008 and runs/009.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 1.8 cells per cycle | 2.00 | run 008, testbench `+test=workload` |
-| Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255 | run 008, testbench `+test=latency` |
-| Setup at SS, clk 1.0 GHz | no negative slack | +15.8 ps (extracted) | run 008 |
-| Setup at SS, hclk 400 MHz | no negative slack | +795.9 ps (extracted) | run 008 |
-| Hold at FF, both modes | no negative slack | +3.4 ps (extracted) | run 008 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered | run 008 |
-| Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² | run 008 |
-| Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (the routed database holds 106,626 with the tree, repair and hold buffers, which the ceiling does not bind) | run 008 |
-| SLVT share | at most 32% of cells | 16.6% (final) | run 008 |
-| Utilization | 53% at the frozen outline, within 1 point | 53.0% (final) | run 008 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | release 1.1 (runs/009) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 008 |
-| Clock-gated flops | at least 90% | 98.8% (final) | run 008 |
-| Static IR drop | at most 2% per rail | 1.12% VDD, 1.27% VSS at 49.4 mW | run 008 |
-| Idle and partial power | at most 15% and 45% of full load | 11.5% and 36.4% (final database with extracted parasitics) | run 008 |
-| Scan shift | all eight chains shift | all eight chains pass on the final database | run 008 |
-| Operand isolation | no operand change on an empty lane | none in 19,072 empty lane-cycles of the partial run, final netlist | run 008 |
-| Global route overflow | none | 0 | run 008 |
-| DRC, LVS, detailed routing, antennas | clean | 0 router violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 008 |
+| Sustained throughput | at least 1.8 cells per cycle | 2.00 | run 012, testbench `+test=workload` |
+| Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255 | run 012, testbench `+test=latency` |
+| Setup at SS, clk 1.0 GHz | no negative slack | +20.3 ps (extracted, sign-off) | run 012 |
+| Setup at SS, hclk 400 MHz | no negative slack | +755.2 ps (extracted, the flow's final report) | run 012 |
+| Hold at FF, both modes | no negative slack | +4.5 ps (extracted, sign-off) | run 012 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered | run 012 |
+| Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² | run 012 |
+| Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (the routed database holds 103,568 with the tree, repair and hold buffers, which the ceiling does not bind) | run 012 |
+| SLVT share | at most 32% of cells | 3.1% (final) | run 012 |
+| Utilization | 53% at the frozen outline, within 1 point | 52.2% (final) | run 012 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run 012 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 012 |
+| Clock-gated flops | at least 90% | 98.8% (final) | run 012 |
+| Static IR drop | at most 2% per rail | 1.09% VDD, 1.24% VSS at 48.9 mW | run 012 |
+| Idle and partial power | at most 15% and 45% of full load | 10.9% and 36.1% (final database with extracted parasitics) | run 012 |
+| Scan shift | all eight chains shift | all eight chains pass on the final database | run 012 |
+| Operand isolation | no operand change on an empty lane | none in 19,072 empty lane-cycles of the partial run, final netlist | run 012 |
+| Global route overflow | none | 0 | run 012 |
+| DRC, LVS, detailed routing, antennas | clean | 0 router violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 012 |
+| Standard-cell power at full load (release 1.2) | at most 24.69 mW, 5% below run 008's 25.987 mW, same script | 25.429 mW: **open**, listed in `signoff/pending` | run 012 |
+| Hold buffers on the final database (release 1.2) | at most 3,000 | 3,459: **open**, listed in `signoff/pending` | run 012 |
 
 ## Layout of the repository
 
@@ -82,18 +103,22 @@ It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design
 and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
 that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
 database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a
-clean clone of the release 1.1 commit, with an empty HOME, took 7 minutes 46 seconds with the two parts side
-by side (runs/009). CI on the landing of run 006 took 1,054 s. Both are inside the 20 minutes that we aim
+clean clone of 2066dae, the flow of release 1.2, with an empty HOME, took 9 minutes 21 seconds with the two
+parts side by side, while detailed routing of run 012 ran on eight of the machine's cores (runs/012). On
+the release 1.1 commit it took 7 minutes 46 seconds (runs/009). Both are inside the 20 minutes that we aim
 at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
 the final database, `make views` writes and reads back the hand-off views, `make picture` draws the
-picture above, `make congestion` maps the global routes, and `make bumps` writes `signoff/power.toml`
-(the IR feed points) from the floorplan.
+picture above, `make input-hold` reports the inputs' hold requirement from the views, `make congestion`
+maps the global routes, and `make bumps` writes `signoff/power.toml` (the IR feed points) from the
+floorplan.
 
 ## Own checks
 
-Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when it cannot run.
+Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when it cannot run. `make
+signoff` runs them after the sign-off command. A miss that `signoff/pending` lists under the check's name is
+reported as open, and any other miss fails the target.
 
 | Script | Checks |
 |---|---|
@@ -106,7 +131,9 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
 | `scripts/operand_isolation.sh` | no multiplier operand change on an empty lane, partial-load run of the final netlist |
 | `scripts/check_floorplan.tcl` | the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers |
 | `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (`make views`) |
-| `scripts/hold_buffers.tcl` | hold buffers by the endpoint class that they serve, with the clock skew there (a report, no limit) |
+| `scripts/full_load_power.sh` | standard-cell power at full load from the power report against release 1.2's 24.69 mW |
+| `scripts/hold_buffers.tcl` | hold buffers on the final database against release 1.2's 3,000, by the endpoint class that they serve, with the clock skew there |
+| `scripts/input_hold.tcl` | the inputs' hold requirement after the clock edge at the pin, from the delivered views, one corner a session (`make input-hold`; a report for the integration notes, no limit) |
 
 ## Tools
 
@@ -135,9 +162,17 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
 - The `rtl` check proves all but 9 of 50,206 compare points. Those 9 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
-- About 6,000 hold buffers remain (runs/008). The SRAM inputs need three each for the fakeram's 50 ps hold
-  requirement, and the 15 ps hold margin on global routes puts one on most scan hops between clock
-  branches.
+- 3,459 hold buffers remain (run 012), against release 1.2's target of 3,000. 1,850 of them sit on 587
+  SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
+  that took fewer took utilization below 52% (runs/011).
+- Standard cells draw 25.429 mW at full load (run 012), against release 1.2's target of 24.69 mW. The
+  clock tree, 6.67 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
+  above the sink clusters, because the BUFx8 root took utilization to 51.7% (runs/011). The ECO's LVT to
+  RVT step for power ended 0.3 ps under its 20 ps setup floor and was undone whole, so only the SLVT to LVT
+  swaps stand; a revert limited to the paths under the floor was not tried.
+- The ECO ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
+- The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
+  which is fewer than it places (2,677). `scripts/hold_buffers.tcl` counts the instances.
 - The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
   there, so the chains are repaired too. In shift mode the core tree's extra 150 ps made the three
   fabric-to-core D pins of the configuration handshake miss hold by up to 180 ps, and their hold is cut in
@@ -146,11 +181,7 @@ Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when
   functional ones.
 - The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
   the fast model.
-- The block's own shift SDC, which sign-off reads, holds `scan_en` at the port. OpenSTA passes no clock
-  through a clock gate whose SE pin is constant, so that form leaves the gated registers untimed in
-  OpenSTA (sign-off times them). The delivered shift SDC holds the scan flops' SE pins instead and times
-  every scan input. The block's SDC could not take the same form, because sign-off then treats `scan_en`
-  as a live port, and it enters the block through several buffers with no single port buffer.
-- The AHB inputs must hold their value for 84.4 ps after the `hclk` edge at the pin at FF (134.5 ps at
-  SS), against a budget that assumes no arrival before the mean clock arrival. The top must check its
+- The AHB inputs must hold their value for 83.5 ps after the `hclk` edge at the pin at FF (123.1 ps at
+  SS; run 012, `make input-hold` and sign-off), against a budget that assumes no arrival before the mean
+  clock arrival. The top must check its
   earliest AHB arrivals against these figures (integration notes, Ports and budgets).
