@@ -333,19 +333,23 @@ release keeps:
 On this outline, with this RTL, neither target was met together with the utilization target, which the
 release keeps. Each tree that reached the hold-buffer target took utilization below 52%. The one change
 large enough for the power target is the BUFx8 root: a quarter of the tree's 6.67 mW would be about
-1.7 mW, an estimate from the tree database's clock power that was not measured on a workload window, and it
-too took utilization below 52%. The 459 hold
+1.7 mW, an estimate from the tree database's clock power, and it too took utilization below 52%. Run 013
+took it to the final database: 23.766 mW and 2,976 hold buffers, both targets met, at 51.7% utilization. The 459 hold
 buffers over the target are 1,850 on SRAM inputs, where each of the 587 pins needs about three of the kit's
 longest delay cell for the fakeram's 50 ps hold.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 82ac11d, the commit that records this run, with an empty HOME took
+7 min 33 s, while a layout trial ran on four of the machine's cores. All of its parts passed. On 2066dae
+it took 9 min 21 s, while this run's detailed routing ran on eight.
 
 Not checked
 -----------
 
 - The SRAMs' timing and power rest on their typical-only views, as in every run; their part of every power
   figure and the IR drop are estimates.
-- The clock power of the BUFx8 root (runs/011, E) was measured on the tree database at full clock activity
-  only. Its workload power, with the ECO's swaps, was not measured, so whether it would reach 24.69 mW is
-  not known.
 - A power revert that keeps the LVT to RVT step and reverts only the paths under the ECO's 20 ps floor was
   not tried.
 - ``scripts/input_hold.tcl`` follows the method of the integration notes, with which release 1.1's figures

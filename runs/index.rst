@@ -138,3 +138,13 @@ area without fill, taps or macros.
      - 103,568
      - 15,069
      - :doc:`012-release-1.2`
+   * - 013
+     - trial: BUFx8 root buffer through the ECO; meets the power and hold-buffer targets, fails utilization (51.7%)
+     - +20.2 / +615.7 (flow, extracted)
+     - 0
+     - +5.3 (FF, clk, flow)
+     - 0
+     - 0 (router)
+     - 103,048
+     - not measured
+     - :doc:`013-bufx8-root-trial`

@@ -32,7 +32,8 @@ Against release 1.1 (run 008), standard-cell power at full load fell 2.1%, to 25
 buffers from 6,024 to 3,459, but the release's targets are 24.69 mW and 3,000. `signoff/pending` lists both
 as open, with their cause: every tree that reached the hold-buffer target in runs/011, and the one change
 large enough for the power target (a BUFx8 root buffer), took utilization below the 52% that the frozen
-outline allows. The block's own shift SDC, which sign-off reads, now holds the scan flops' SE pins at 1, as
+outline allows. Run 013 took that BUFx8 root to the final database: 23.766 mW and 2,976 hold buffers, both
+targets met, at 51.7% utilization, so it is no release on this outline. The block's own shift SDC, which sign-off reads, now holds the scan flops' SE pins at 1, as
 the delivered one does. Release 1.1 (commit 14ddba2, run 008's layout) is described in runs/009.
 
 | Figure | Release 1.1 (run 008) | Release 1.2 (run 012) |
@@ -103,10 +104,9 @@ It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design
 and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
 that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
 database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a
-clean clone of 2066dae, the flow of release 1.2, with an empty HOME, took 9 minutes 21 seconds with the two
-parts side by side, while detailed routing of run 012 ran on eight of the machine's cores (runs/012). On
-the release 1.1 commit it took 7 minutes 46 seconds (runs/009). Both are inside the 20 minutes that we aim
-at.
+clean clone of 82ac11d, which records release 1.2, with an empty HOME, took 7 minutes 33 seconds with the
+two parts side by side, while a layout trial used four of the machine's cores (runs/012). On the release
+1.1 commit it took 7 minutes 46 seconds (runs/009). Both are inside the 20 minutes that we aim at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
 the final database, `make views` writes and reads back the hand-off views, `make picture` draws the
