@@ -26,7 +26,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold signoff ci ci-checks ci-layout clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth signoff ci ci-checks ci-layout clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -240,6 +240,45 @@ input-hold: $(VIEWS)/$(TOP)_slow.lib
 	  CORNER=$$corner sta -no_init -exit scripts/input_hold.tcl 2>&1 | tee $(LOGS)/7_input_hold_$$corner.log || exit 1; \
 	done
 	grep -h '^INPUT_HOLD' $(LOGS)/7_input_hold_slow.log $(LOGS)/7_input_hold_fast.log > $(REPORTS)/7_input_hold.rpt
+
+# ECO 1
+# The saturation veto (doc/plan.rst, "ECO 1") is a functional ECO on release 1.2's final database.
+# rtl/ and tb/ stay as released. The change is a pair of patches, applied here to a copy, and the
+# copy's synthesis by the flow's own script is the reference for equivalence.
+ECO1_DIR     = build/csu_eco1
+ECO1_SRC     = $(ECO1_DIR)/src
+ECO1_STAMPS  = $(ECO1_DIR)/stamps
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+
+# A patch that does not apply whole stops the build. The copy's file list holds the hashes of
+# the patched sources, so that later stages follow their content.
+$(ECO1_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES) FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$(ECO1_SRC)/sources.sha256,)
+
+$(ECO1_SRC)/sources.sha256: $(ECO1_STAMPS)/src.inputs
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO1_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
+	$(finish)
+
+eco1-src: $(ECO1_SRC)/sources.sha256
+
+$(ECO1_STAMPS)/synth.inputs: $(ECO1_SRC)/sources.sha256 flow/synth.tcl flow/config.mk FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$(ECO1_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(SYNTH_DESIGN))
+
+$(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth.inputs
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
+	BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)" $(YOSYS) -q -l $(ECO1_DIR)/logs/1_synth.log -c flow/synth.tcl
+	$(finish)
+
+eco1-synth: $(ECO1_DIR)/1_synth.v
 
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run

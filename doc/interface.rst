@@ -262,6 +262,12 @@ maximum with the greatest ``P``, peak B the greatest of the others; ties go to t
 that holds ``V``. With ``k`` the ``VALLEY`` register (1, 2 or 3 for 1/2, 1/4 or 1/8), the longitudinal test
 passes when there are at least two layer maxima, ``k`` is not 0 and ``V <= min(P[A], P[B]) >> k``.
 
+From release 1.3 (ECO 1) on, the test also fails for a saturated cluster when ``sat_veto`` (``CTRL[1]``) is
+set in the cluster's configuration. A clipped profile has no measured maxima or valley, so its layer split is
+not trusted. The lateral test counts hits and is not affected, so such a cluster gets kind 2 where the
+lateral test passes and kind 0 otherwise. Its saturated bit is sent as before. With ``sat_veto`` clear every
+output is that of release 1.2.
+
 Lateral test
 ~~~~~~~~~~~~
 
@@ -399,7 +405,9 @@ same register returns the written value.
      - ``CTRL``
      - RW
      - 0x1
-     - [0] enable: 0 holds ``cell_ready`` low; accepted clusters are still processed
+     - [0] enable: 0 holds ``cell_ready`` low; accepted clusters are still processed.
+       [1] ``sat_veto``: 1 fails the longitudinal test of a saturated cluster (release 1.3, ECO 1, on;
+       before it the bit reads 0 and a write to it is ignored)
    * - 0x008
      - ``THRESHOLD``
      - RW
@@ -491,7 +499,8 @@ Resets
        Accesses are ignored and read 0. The core keeps the configuration it last received and goes on
        processing and taking cells.
      - The reset values are sent to the core, which uses them from the next cluster that enters pass 1
-       after they arrive. The status registers read 0 until the next status transfer, within 40 ``hclk``
+       after they arrive. A cluster that entered pass 1 before that keeps the configuration it started
+       with, ``sat_veto`` included. The status registers read 0 until the next status transfer, within 40 ``hclk``
        cycles. An access in the first ``hclk`` cycle after the reset is served like any other.
 
 Neither reset alone causes a false configuration or status transfer.
