@@ -26,7 +26,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth signoff ci ci-checks ci-layout clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -250,7 +250,11 @@ ECO1_SRC     = $(ECO1_DIR)/src
 ECO1_STAMPS  = $(ECO1_DIR)/stamps
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+RELEASE_DIR  = build/$(DESIGN)
+ECO1_MAKE    = $(MAKE) BUILD_DIR=$(ECO1_DIR) FINAL_INPUT=$(ECO1_DIR)/5_eco1.odb
 
+# The flow's stages run again in the ECO's folder by a second make, which sees none of these rules.
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
 # A patch that does not apply whole stops the build. The copy's file list holds the hashes of
 # the patched sources, so that later stages follow their content.
 $(ECO1_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES) FORCE
@@ -269,7 +273,9 @@ $(ECO1_SRC)/sources.sha256: $(ECO1_STAMPS)/src.inputs
 
 eco1-src: $(ECO1_SRC)/sources.sha256
 
-$(ECO1_STAMPS)/synth.inputs: $(ECO1_SRC)/sources.sha256 flow/synth.tcl flow/config.mk FORCE
+$(ECO1_RTL): $(ECO1_SRC)/sources.sha256 ;
+
+$(ECO1_STAMPS)/synth.inputs: $(ECO1_RTL) flow/synth.tcl flow/config.mk FORCE
 	@mkdir -p $(dir $@)
 	$(call stamp,$(ECO1_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(SYNTH_DESIGN))
 
@@ -280,30 +286,85 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth.inputs
 
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
+# Before the database is touched, the register names of the release's synthesis and of the
+# patched copy's are compared. Only the registers in eco/eco1/new_registers.txt may differ.
+$(ECO1_DIR)/reports/register_names.rpt: $(RELEASE_DIR)/1_synth.v $(ECO1_DIR)/1_synth.v eco/eco1/new_registers.txt eco/eco1/compare_registers.sh
+	@mkdir -p $(dir $@)
+	bash eco/eco1/compare_registers.sh $(RELEASE_DIR)/1_synth.v $(ECO1_DIR)/1_synth.v eco/eco1/new_registers.txt $@.new
+	mv $@.new $@
+
+# The ECO stage edits the release's final database and routes the change. The final stage of
+# the flow then writes the ECO's database, netlist, abstract, parasitics and GDS in its folder.
+$(ECO1_STAMPS)/eco1.inputs: $(RELEASE_DIR)/final.odb $(ECO1_DIR)/reports/register_names.rpt eco/eco1/eco1.tcl \
+    flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$(ECO1_DIR)/5_eco1.odb,$(ROUTE_STAMP) $(REPAIR_STAMP))
+
+$(ECO1_DIR)/5_eco1.odb: $(ECO1_STAMPS)/eco1.inputs
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
+	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) eco/eco1/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/5_eco1.log
+	$(finish)
+
+
+# The ECO's own report: hold on the new and touched endpoints in both modes, the clock arrival
+# of the old sinks on the touched leaf nets, and the chain report traced from the scan outputs.
+$(ECO1_DIR)/reports/eco1_shift_endpoints.rpt: $(ECO1_DIR)/final.odb eco/eco1/report.tcl
+	for mode in func shift; do \
+	  BUILD_DIR=$(ECO1_DIR) ECO1_MODE=$$mode $(OPENROAD) eco/eco1/report.tcl 2>&1 | tee $(ECO1_DIR)/logs/6_eco1_$$mode.log || exit 1; \
+	done
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/5_eco1.odb FORCE
+	$(ECO1_MAKE) final
+
+eco1: $(ECO1_DIR)/reports/eco1_shift_endpoints.rpt
+
+eco1-views: $(ECO1_DIR)/final.odb
+	$(ECO1_MAKE) views
+endif
+
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run
 # after it whatever its verdict. A check that cannot run fails like one that misses its target.
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
-SIGNOFF_JOBS = 8
+# Two runs go side by side, so each takes half the machine.
+SIGNOFF_JOBS = 7
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
 CHECK_SHELL = reset_xcheck scan_shift power_report full_load_power operand_isolation
 CHECK_TCL = gating_share slvt_share utilization hold_buffers
 
-signoff: $(BUILD_DIR)/final.odb
+# The release and the ECO database are signed off side by side, each by its own configuration
+# and with every own check, once the ECO is built. The second make works in the ECO's folder.
+SIGNOFF_CONFIG = $(DESIGN)
+CHECKS_DIR = build/checks
+
+signoff:
+	@status=0; \
+	$(MAKE) $(BUILD_DIR)/final.odb eco1 || status=1; \
+	$(MAKE) -j 2 -k signoff-release signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: $(BUILD_DIR)/final.odb
+	$(MAKE) signoff-checks
+
+signoff-eco1:
+	$(ECO1_MAKE) signoff-checks SIGNOFF_CONFIG=csu_eco1 CHECKS_DIR=$(ECO1_DIR)/checks
+
+signoff-checks: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff 2>&1 \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff 2>&1 \
 	  | tee $(LOGS)/8_signoff.log || failed=" signoff"; \
 	for check in $(CHECK_SHELL); do \
 	  if [ ! -e scripts/$$check.sh ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
 	  case $$check in \
-	    reset_xcheck) arguments="$(BUILD_DIR)/final.v" ;; \
-	    scan_shift) arguments="$(BUILD_DIR)/final.odb" ;; \
-	    power_report) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef" ;; \
-	    full_load_power) arguments="build/checks/power/power.rpt" ;; \
-	    operand_isolation) arguments="$(BUILD_DIR)/final.v" ;; \
+	    reset_xcheck) arguments="$(BUILD_DIR)/final.v $(CHECKS_DIR)/reset_xcheck" ;; \
+	    scan_shift) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/scan_chains.rpt $(CHECKS_DIR)/scan_shift" ;; \
+	    power_report) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(CHECKS_DIR)/power" ;; \
+	    full_load_power) arguments="$(CHECKS_DIR)/power/power.rpt" ;; \
+	    operand_isolation) arguments="$(BUILD_DIR)/final.v $(CHECKS_DIR)/operand_isolation" ;; \
 	    *) arguments="" ;; \
 	  esac; \
 	  echo "CHECK $$check"; \
@@ -323,17 +384,22 @@ signoff: $(BUILD_DIR)/final.odb
 	    unlisted="$$unlisted $$check"; \
 	  fi; \
 	done; \
-	[ -z "$$open" ] || echo "make signoff: open (listed in signoff/pending):$$open"; \
-	if [ -n "$$unlisted" ]; then echo "make signoff: failed:$$unlisted" >&2; exit 1; fi
+	[ -z "$$open" ] || echo "make signoff ($(SIGNOFF_CONFIG)): open (listed in signoff/pending):$$open"; \
+	if [ -n "$$unlisted" ]; then echo "make signoff ($(SIGNOFF_CONFIG)): failed:$$unlisted" >&2; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 # The checks of the RTL and bench and the trial layout need nothing of each other, so they run
 # side by side.
 ci:
-	$(MAKE) -j 2 ci-checks ci-layout
+	$(MAKE) -j 3 ci-checks ci-layout ci-eco1
 
 ci-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+
+# ECO 1: its patches applied to a copy, and the bench on the patched RTL
+ci-eco1:
+	$(MAKE) eco1-src
+	signoff run signoff/csu_eco1.toml -j 2 --only lock,design,bench --out $(ECO1_DIR)/signoff-ci
 
 ci-layout:
 	$(MAKE) gpl

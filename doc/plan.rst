@@ -697,3 +697,86 @@ set to 6 after the first synthesis, the bottom of its range of 6 to 8 and the va
 estimate. Throughput does
 not depend on it. Hold buffers at the macro inputs (about 4,100 from 816 inputs) and at the port flops, and
 repair buffers, come on top and are part of the growth allowed in the floorplan.
+
+ECO 1: saturation veto
+----------------------
+
+Release 1.3 adds one configuration bit, ``CTRL[1]`` (``sat_veto``), as a functional ECO on release 1.2's
+routed database. A saturated cluster has a clipped energy profile, so its layer maxima and valley are not
+measured and its longitudinal split is not trusted. With the bit set in the cluster's configuration, the
+longitudinal test fails for such a cluster (doc/interface.rst, "Longitudinal test"). ``rtl/``, ``tb/``, the
+constraints and the flow stay as released, so that ``make`` rebuilds release 1.2's database.
+
+The bit travels with the other configuration fields, so it takes effect at the same point, the cluster's
+entry into pass 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New flops
+   * - ``csu_ahb_regs``
+     - ``CTRL[1]`` behind the existing ``CTRL`` clock gate, read back on ``hrdata[1]``
+     - 1
+   * - ``csu_pkg``
+     - ``cfg_t`` gains ``sat_veto`` as its top field, so the other fields keep their bits and register names
+     - 0
+   * - ``u_cfg_cdc``
+     - source and destination words one bit wider (``transfer_data[46]``, ``dst_data[46]``)
+     - 2
+   * - ``csu_hist_ctrl``
+     - each side-table slot stores the bit at pass-1 start with its other settings
+     - 16
+   * - ``csu_split``
+     - ``cap_veto`` is captured with the other read fields, and the longitudinal flag also needs
+       ``!(cap_veto && cap_saturated)``
+     - 1
+
+Implementation
+~~~~~~~~~~~~~~
+
+- ``eco/eco1/`` holds the RTL and testbench changes as patches. ``make eco1-src`` applies them to a copy in
+  ``build/csu_eco1/src``, and a patch that does not apply stops the build. The copy is synthesized by the
+  flow's own script, and that netlist is the ECO's reference for equivalence.
+- Before the database is touched, the register names of both syntheses are compared. Only the 20 new
+  registers of ``eco/eco1/new_registers.txt`` may differ.
+- ``eco/eco1/eco1.tcl`` edits release 1.2's final database. The new flops take the names that synthesis
+  gives them. Each is clocked from the leaf net of a flop of the same clock gate and is stitched into the
+  scan chain just ahead of that flop. The two ``hclk`` flops therefore stay in the ``hclk`` segment at the
+  head of chain 0, ahead of its lockup latch. The logic (a 16:1 read multiplexer of AO22 cells, the
+  read-back term and one OA21 on the longitudinal flag) is written out cell by cell.
+- The database is filled. A new cell goes where a run of fill cells near its target covers it, and only
+  that fill is removed. Every release cell is locked in place, and the stage stops if one moves or changes.
+- The new and changed nets are routed globally and every net is timed on its global route. Slew and
+  capacitance are repaired on the new nets, and hold on the new and touched endpoints, with every other
+  endpoint cut and every old net and cell held, at the flow's 13 ps margin for the loss to extraction.
+- Fill goes back into the gaps before detailed routing, as in the flow, since decap placed after routing
+  can break spacing to M1 wires. The nets whose pins changed lose their wires and are routed again.
+- The flow's final stage then writes the ECO's database, netlist, abstract, parasitics and GDS in
+  ``build/csu_eco1``. ``eco/eco1/report.tcl`` times the new and touched endpoints in each mode from the
+  extracted parasitics, compares the clock arrival of the old sinks on the leaf nets that took new flops,
+  and traces the chain report from each ``scan_out``.
+- ``signoff/csu_eco1.toml`` includes the same locked limits, reads the patched RTL and testbench, and
+  freezes ports, pins, pin order, outline, placement and clock tree against release 1.2's final database.
+
+Own targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - sign-off of the ECO database
+     - SIGNOFF PASS of ``csu_eco1`` and of its release run, every own check passing
+   * - release cells moved
+     - 0
+   * - cells added
+     - at most 200
+   * - worst setup at SS
+     - within 5 ps of release 1.2 (+20.3 ps)
+   * - hold at FF, both modes
+     - no negative slack, and +5 ps or more on every new or touched endpoint
+   * - scan
+     - all eight chains shift through the new flops
