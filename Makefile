@@ -26,7 +26,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -318,6 +318,12 @@ $(ECO1_DIR)/final.odb: $(ECO1_DIR)/5_eco1.odb FORCE
 	$(ECO1_MAKE) final
 
 eco1: $(ECO1_DIR)/reports/eco1_shift_endpoints.rpt
+
+# The ECO's cells over its placement, for the run record
+eco1-picture: $(ECO1_DIR)/reports/eco1_shift_endpoints.rpt
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1/picture.tcl
+	convert $(ECO1_DIR)/reports/eco1_layout.png -draw "$$(cat $(ECO1_DIR)/reports/eco1_cells.draw)" \
+	  -resize 900x -colors 64 doc/eco1_cells.png
 
 eco1-views: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) views

@@ -184,3 +184,93 @@ Row 10: in the placed density map of run 008 (10 um bins) no bin exceeds 54%, an
 the planned 50% beside the pass-1 and split logic, as in run 002. The bins under 25% are the south-west corner, the
 bottom row, the north-west corner and the hold-buffer keep-outs. Row 12: the pass-2 paths met setup at the
 slow corner with ideal clocks in run 002, and every path of run 008 meets it after extraction.
+
+ECO 1
+-----
+
+The plan of ECO 1 (doc/plan.rst, "ECO 1: saturation veto") had the same review before any change was
+made: it was read against the released RTL, flow and own scripts and the sign-off command's ``[frozen]``
+and ``equiv`` checks, and worked through case by case. Bench runs here are those of the patched bench in
+``build/csu_eco1/src/tb``, and the run records are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The new ``hclk`` flops (``CTRL[1]`` and the handshake's new source bit), stitched by nearness, would
+       sit between ``clk`` flops with no lockup latch. Hold repair that reads only the functional SDC, which
+       cuts hold from ``hclk`` to ``clk``, never sees that hop.
+     - high
+     - Every new flop goes into the chain just ahead of a flop of its own clock gate, so the two ``hclk``
+       flops stay in the ``hclk`` segment ahead of the lockup latch (207 ``hclk`` flops there). The new hops
+       are timed in both modes.
+     - scan shift on the ECO database through all eight chains, shift-mode hold at FF on the new hops
+     - run 015
+   * - E2
+     - The routed database is filled, so new cells have no free sites, and a removed fill cell could count
+       as a moved start cell.
+     - high
+     - Only the fill runs under the new cells are removed (92 cells), and 80 fill cells go back into the
+       gaps before detailed routing. ``[frozen]`` placement does not count fill, so it needs no ``except``.
+     - ``[frozen]`` placement of the ECO database (0 changes), fill by kind in the run record
+     - run 015
+   * - E3
+     - A field added at the bottom of ``cfg_t`` would shift every ``transfer_data`` and ``dst_data`` index,
+       and synthesis of the patched copy could rename other registers.
+     - high
+     - ``sat_veto`` is the top field. The register names of both syntheses are compared before the
+       database is touched, and only the 20 listed new registers may differ.
+     - ``register_names.rpt`` of the ECO build, ``equiv`` on the ECO database
+     - run 015
+   * - E4
+     - New sinks on the 16 per-slot gated clock nets and on the ``CTRL``, handshake and capture gates move
+       the arrival of the old sinks, and ``clock_tree`` counts an added sink.
+     - medium
+     - The 20 added sinks are listed under ``except``. The arrival of the 232 old sinks on the 20 touched
+       leaf nets is reported before and after, and hold is repaired only into and out of the new flops.
+     - ``eco1_clock_arrivals.rpt``, hold at FF on the new and touched endpoints
+     - run 015
+   * - E5
+     - ``hresetn`` alone clears ``CTRL[1]`` in mid-traffic, and nothing checks which clusters keep the veto.
+     - medium
+     - The Resets table states that a cluster keeps the configuration it entered pass 1 with. The bench
+       checks one switch in close order, and a ``CTRL`` write and read in the first ``hclk`` cycle after the
+       reset.
+     - fabric_reset run
+     - passes (bench)
+   * - E6
+     - ``dst_data[46]`` feeds 16 side-table flops across the block, near the driver's capacitance and slew
+       limits, and the plan had no electrical or setup repair.
+     - high
+     - ``repair_design`` runs on the new nets on their global routes (it found nothing to repair), and
+       setup is timed after extraction.
+     - ``electrical`` and ``slack`` of the ECO sign-off
+     - run 015
+   * - E7
+     - ``scan_shift.sh`` reads the chain report beside the database, and ``make signoff`` ran the own
+       checks on the release only.
+     - medium
+     - The ECO's report stage traces the chain report from each ``scan_out``, and ``make signoff`` runs
+       every own check on both databases.
+     - scan shift on the ECO database
+     - run 015
+   * - E8
+     - A new path repaired only to 0 ps passes the block but can fail in flat timing at the chip.
+     - medium
+     - Hold on the new paths is repaired at the flow's 13 ps margin on global routes, and every new or
+       touched endpoint must keep 5 ps at FF in both modes after extraction, or the report stage fails.
+     - ``eco1_func_endpoints.rpt`` and ``eco1_shift_endpoints.rpt``
+     - run 015
+
+The function itself is covered by the config run (saturated clusters with a layer split under
+``sat_veto`` 0 and 1, a ``CTRL`` write in mid-traffic, read-back of bits [1:0], both resets), the core_reset
+and fabric_reset runs, and by twelve mutants of the new lines in ``tests/faults``, each of which fails the
+patched bench. The bench cannot see when a cluster enters pass 1, so a switch of the setting is accepted at
+any single point in close order.
