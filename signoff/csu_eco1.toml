@@ -122,5 +122,26 @@ fails = "bench"
 [frozen]
 start = "build/csu/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+except = [
+  "u_cfg_cdc.dst_data[46]_reg",
+  "u_cfg_cdc.transfer_data[46]_reg",
+  "u_proc.u_hist.g_side[0].stored_veto_reg",
+  "u_proc.u_hist.g_side[10].stored_veto_reg",
+  "u_proc.u_hist.g_side[11].stored_veto_reg",
+  "u_proc.u_hist.g_side[12].stored_veto_reg",
+  "u_proc.u_hist.g_side[13].stored_veto_reg",
+  "u_proc.u_hist.g_side[14].stored_veto_reg",
+  "u_proc.u_hist.g_side[15].stored_veto_reg",
+  "u_proc.u_hist.g_side[1].stored_veto_reg",
+  "u_proc.u_hist.g_side[2].stored_veto_reg",
+  "u_proc.u_hist.g_side[3].stored_veto_reg",
+  "u_proc.u_hist.g_side[4].stored_veto_reg",
+  "u_proc.u_hist.g_side[5].stored_veto_reg",
+  "u_proc.u_hist.g_side[6].stored_veto_reg",
+  "u_proc.u_hist.g_side[7].stored_veto_reg",
+  "u_proc.u_hist.g_side[8].stored_veto_reg",
+  "u_proc.u_hist.g_side[9].stored_veto_reg",
+  "u_proc.u_split.cap_veto_reg",
+  "u_regs.sat_veto_reg",
+]
+reason = "ECO 1 adds these 20 scan flops as sinks of the clock tree, each on the leaf net of a flop of the same clock gate: CTRL[1] on the CTRL gate, the top bit of the configuration handshake on its source and destination gates, one side-table bit on each slot's start gate and cap_veto on the split's capture gate. No tree cell is added, moved or resized. The fill that the new cells replaced is not counted by the placement item, and the run records give it by kind."
