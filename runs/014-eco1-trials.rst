@@ -1,8 +1,8 @@
 Run 014: ECO 1 trials
 =====================
 
-Three trials of the ECO stage (``eco/eco1/eco1.tcl``) on run 012's final database, each in a scratch folder,
-before the stage was committed. Each decided one point of the stage.
+Four trials of the ECO stage (``eco/eco1/eco1.tcl``) on run 012's final database, each in a scratch folder,
+before the stage was committed. The first three each decided one point of the stage.
 
 Hold on the new nets without wire
 ---------------------------------
@@ -22,9 +22,9 @@ flops, with 2.11 fF on the flop's output and 9.20 fF on the inverter's, which is
 SPEF again had dropped the estimates of every net that it does not hold, so the new nets were timed without
 wire, and each timing update could read them differently. The stage now routes the new and changed nets
 globally, times every net on its global route, and repairs there, as the flow's own repair after global
-routing does. The flow's hold margins (13 ps on register inputs) were derived for exactly that step. With
-it, the repair found five endpoints, added six hold buffers, and the new and touched endpoints read +14.1 ps
-of hold on global routes.
+routing does. The flow's hold margins (13 ps on register inputs) were derived for exactly that step. In the
+second trial, so set up, the repair found five endpoints and added six hold buffers, and the new and
+touched endpoints read +14.1 ps of hold on global routes.
 
 The same trial kept the session busy for over ten minutes after the first repair, at a second hold
 exception on the 40 scan inputs while the cut on every other endpoint stood. The stage now repairs all of
@@ -33,7 +33,7 @@ its endpoints in one call, at the register margin.
 Cell and net of one name
 ------------------------
 
-The second trial routed clean (router violations by pass 582, 109, 113, 27, 2, 2, 0) in 989 s. Its final
+The third trial routed clean (router violations by pass 582, 109, 113, 27, 2, 2, 0) in 989 s. Its final
 netlist could not be read by sign-off:
 
 ::
@@ -46,4 +46,6 @@ The ECO's gates had the names of the nets they drive, which Verilog does not all
 Not checked
 -----------
 
-The trials were not signed off. Their databases were deleted.
+The trials were not signed off. The fourth trial, with the gates renamed, gave the database of run 015
+exactly (same DEF and netlist), and its sign-off in a scratch clone passed every check but ``record``,
+which had no row for ``csu_eco1`` yet.
