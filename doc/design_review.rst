@@ -212,7 +212,7 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
        flops stay in the ``hclk`` segment ahead of the lockup latch (207 ``hclk`` flops there). The new hops
        are timed in both modes.
      - scan shift on the ECO database through all eight chains, shift-mode hold at FF on the new hops
-     - run 015
+     - passes (run 015)
    * - E2
      - The routed database is filled, so new cells have no free sites, and a removed fill cell could count
        as a moved start cell.
@@ -220,7 +220,7 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
      - Only the fill runs under the new cells are removed (92 cells), and 80 fill cells go back into the
        gaps before detailed routing. ``[frozen]`` placement does not count fill, so it needs no ``except``.
      - ``[frozen]`` placement of the ECO database (0 changes), fill by kind in the run record
-     - run 015
+     - passes (run 015)
    * - E3
      - A field added at the bottom of ``cfg_t`` would shift every ``transfer_data`` and ``dst_data`` index,
        and synthesis of the patched copy could rename other registers.
@@ -228,7 +228,7 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
      - ``sat_veto`` is the top field. The register names of both syntheses are compared before the
        database is touched, and only the 20 listed new registers may differ.
      - ``register_names.rpt`` of the ECO build, ``equiv`` on the ECO database
-     - run 015
+     - passes (run 015)
    * - E4
      - New sinks on the 16 per-slot gated clock nets and on the ``CTRL``, handshake and capture gates move
        the arrival of the old sinks, and ``clock_tree`` counts an added sink.
@@ -236,7 +236,7 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
      - The 20 added sinks are listed under ``except``. The arrival of the 232 old sinks on the 20 touched
        leaf nets is reported before and after, and hold is repaired only into and out of the new flops.
      - ``eco1_clock_arrivals.rpt``, hold at FF on the new and touched endpoints
-     - run 015
+     - passes (run 015)
    * - E5
      - ``hresetn`` alone clears ``CTRL[1]`` in mid-traffic, and nothing checks which clusters keep the veto.
      - medium
@@ -252,7 +252,7 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
      - ``repair_design`` runs on the new nets on their global routes (it found nothing to repair), and
        setup is timed after extraction.
      - ``electrical`` and ``slack`` of the ECO sign-off
-     - run 015
+     - passes (run 015)
    * - E7
      - ``scan_shift.sh`` reads the chain report beside the database, and ``make signoff`` ran the own
        checks on the release only.
@@ -260,14 +260,14 @@ and ``equiv`` checks, and worked through case by case. Bench runs here are those
      - The ECO's report stage traces the chain report from each ``scan_out``, and ``make signoff`` runs
        every own check on both databases.
      - scan shift on the ECO database
-     - run 015
+     - passes (run 015)
    * - E8
      - A new path repaired only to 0 ps passes the block but can fail in flat timing at the chip.
      - medium
      - Hold on the new paths is repaired at the flow's 13 ps margin on global routes, and every new or
        touched endpoint must keep 5 ps at FF in both modes after extraction, or the report stage fails.
      - ``eco1_func_endpoints.rpt`` and ``eco1_shift_endpoints.rpt``
-     - run 015
+     - passes (run 015)
 
 The function itself is covered by the config run (saturated clusters with a layer split under
 ``sat_veto`` 0 and 1, a ``CTRL`` write in mid-traffic, read-back of bits [1:0], both resets), the core_reset

@@ -362,3 +362,23 @@ Known weaknesses
   cycles old when read.
 - In shift mode the fabric-to-core D pins of the configuration handshake have no hold check, because no D
   pin is captured while ``scan_en`` is high.
+
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 adds ``CTRL[1]`` (``sat_veto``, reset 0) by a functional ECO on release 1.2's routed database.
+Ports, pins, pin order, outline, placement and the clock tree's cells are those of release 1.2, so the LEF's
+size and pins are unchanged. ``make eco1-views`` writes the views of the ECO database in
+``build/csu_eco1/views`` and reads them back as ``make views`` does: 38 lines in run 015, 26 passed, 12
+informational, none failed. The ECO's netlist holds 103,627 cells with the five macros, and its shift view
+has a setup and a hold check at all 16,282 SI pins.
+
+The chains are longer by the 20 new flops, so a tester pattern must use the chain lengths of
+``build/csu_eco1/reports/scan_chains.rpt``: 2,036, 2,037, 2,033, 2,033, 2,033, 2,033, 2,045 and 2,032 flops
+for chains 0 to 7. A chain returns its scan input inverted when its length is odd. The two new ``hclk``
+flops lie in the ``hclk`` segment of chain 0, now 207 flops ahead of the lockup latch.
+
+The Liberty views' worst port slacks are those of release 1.2 within 2 ps, except the AHB outputs, whose
+worst setup at SS fell from 746.4 to 719.7 ps (flat 751.9 to 718.8 ps) because ``hrdata[1]`` now also reads
+``sat_veto`` through one more gate. The AHB inputs' hold requirement of release 1.2 stands (run 015, against
+run 012's views).

@@ -747,7 +747,8 @@ Implementation
   head of chain 0, ahead of its lockup latch. The logic (a 16:1 read multiplexer of AO22 cells, the
   read-back term and one OA21 on the longitudinal flag) is written out cell by cell.
 - The database is filled. A new cell goes where a run of fill cells near its target covers it, and only
-  that fill is removed. Every release cell is locked in place, and the stage stops if one moves or changes.
+  that fill is removed. No legalizer runs, so no release cell can move, and the stage stops if one moved or
+  changed.
 - The new and changed nets are routed globally and every net is timed on its global route. Slew and
   capacitance are repaired on the new nets, and hold on the new and touched endpoints, with every other
   endpoint cut and every old net and cell held, at the flow's 13 ps margin for the loss to extraction.

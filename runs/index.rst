@@ -148,3 +148,23 @@ area without fill, taps or macros.
      - 103,048
      - not measured
      - :doc:`013-bufx8-root-trial`
+   * - 014
+     - ECO 1 trials on run 012's database: global-route timing of the new nets, netlist names
+     - +20.5 / +722.1 (fourth trial, extracted)
+     - 0
+     - +14.1 (new and touched endpoints, global routes)
+     - 0
+     - 0 (router)
+     - 103,622
+     - not measured
+     - :doc:`014-eco1-trials`
+   * - 015
+     - release 1.3: ECO 1 on run 012's database, final database and GDS, sign-off of both databases
+     - +20.5 / +722.1 (extracted)
+     - 0
+     - +4.4 (FF, hclk, sign-off); +14.7 on new and touched endpoints
+     - 0
+     - 0 (router and deck)
+     - 103,622
+     - 15,080
+     - :doc:`015-release-1.3`

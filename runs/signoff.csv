@@ -26,3 +26,30 @@ csu,setup_slack_ns,0.02032
 csu,synth_cells,96663
 csu,timed_endpoints,67597
 csu,wire_length_um,725881
+csu_eco1,bench_cells_per_cycle,2
+csu_eco1,bench_idle_end_ns,4217
+csu_eco1,bench_idle_start_ns,217.9
+csu_eco1,bench_latency_cycles_1,36
+csu_eco1,bench_latency_cycles_2,36
+csu_eco1,bench_latency_cycles_255,290
+csu_eco1,bench_latency_cycles_30,64
+csu_eco1,bench_latency_cycles_8,43
+csu_eco1,bench_load_end_ns,13021
+csu_eco1,bench_load_start_ns,103
+csu_eco1,bench_partial_cells_per_cycle,0.499
+csu_eco1,bench_partial_end_ns,12631
+csu_eco1,bench_partial_start_ns,103
+csu_eco1,bench_ready_after_core_reset,8
+csu_eco1,cell_area_um2,15080
+csu_eco1,core_area_um2,42942.2
+csu_eco1,die_area_um2,44789.8
+csu_eco1,excepted_endpoints,347
+csu_eco1,exceptions,11
+csu_eco1,hold_slack_ns,0.004411
+csu_eco1,max_delays_ns,1.5
+csu_eco1,period_ns,1
+csu_eco1,power_mw,48.8707
+csu_eco1,setup_slack_ns,0.020452
+csu_eco1,synth_cells,96166
+csu_eco1,timed_endpoints,67677
+csu_eco1,wire_length_um,726871

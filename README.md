@@ -6,35 +6,55 @@ four single-port SRAM banks, walks every closed cluster twice, and sends one or 
 with exact energy moments for each cluster. It is a flat ASAP7 block, `csu_top`, at 1.0 GHz with five
 SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 
-![Routed layout of run 012](doc/layout.png)
+![Routed layout of release 1.3](doc/layout.png)
 
-The picture is the routed final database of run 012, the layout of release 1.2 (SRAMs along the north
-edge, the histogram buffer in the north-east corner, the cell stream on the west edge and the records on
-the east edge).
+The picture is the routed final database of release 1.3 (run 015), which differs from release 1.2's only
+by ECO 1's 54 cells: SRAMs along the north edge, the histogram buffer in the north-east corner, the cell
+stream on the west edge and the records on the east edge.
 
-**Status: release 1.2, signed off, with both of its own recovery targets open.** Run 012 built the block
-from an empty build folder on the frozen outline, 259.20 x 172.80 um (44,789.8 um²), with the RTL,
-testbench and functional SDC of release 1.1 and the recovery flow of commit 2066dae: hold repair to a
-margin per endpoint class, SRAM clock chains landed on the registers' mean, scan chains reordered by clock
-arrival after the tree, a single `scan_en` port buffer, and threshold swaps for power in the ECO
-(runs/010, runs/011, runs/012). Release 1.2 is commit 6a31d73, whose layout stages' inputs are those of
-2066dae. On run 012's database, in a clean clone at 6a31d73, `make signoff SIGNOFF_ARGS=--record` gave
+**Status: release 1.3, signed off, with release 1.2's two recovery targets still open.** Release 1.3 is
+release 1.2 with ECO 1, a functional ECO that adds `CTRL[1]` (`sat_veto`). With the bit set in a cluster's
+configuration, a saturated cluster fails the longitudinal test, so it gets kind 2 where the lateral test
+passes and kind 0 otherwise (doc/interface.rst, "Longitudinal test"). With the bit clear, every output is
+that of release 1.2. `rtl/`, `tb/`, the SDC and the flow stay as released, and `make` rebuilds release
+1.2's database. The change is a pair of patches in `eco/eco1/` and a script on release 1.2's final
+database (doc/plan.rst, "ECO 1: saturation veto"). Release 1.3 is commit 77e5f72. In a clean clone at
+77e5f72, `make signoff SIGNOFF_ARGS=--record` (run 015) gave
 
     SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff: open (listed in signoff/pending): full_load_power hold_buffers
+    make signoff (csu): open (listed in signoff/pending): full_load_power hold_buffers
+    SIGNOFF PASS csu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    make signoff (csu_eco1): open (listed in signoff/pending): full_load_power hold_buffers
 
-Every other project check passed: reset X-check, scan shift, idle 10.9% and partial 36.1%, operand
-isolation, gating 98.8%, SLVT 3.1% and utilization 52.2%. `make views` read back every hand-off view, and
-`signoff run --release` passed on the same database (`SIGNOFF PASS csu: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, `lock` and `record` included).
+Every other own check passed on both databases. `make eco1-views` read back every hand-off view of the
+ECO database, and `signoff run signoff/csu_eco1.toml --release` passed on the same database (`SIGNOFF PASS csu_eco1: 31
+passed; not applicable: antenna, rebuilt, levels`, `lock`, `faults` and `record` included).
 
-Against release 1.1 (run 008), standard-cell power at full load fell 2.1%, to 25.429 mW, and the hold
-buffers from 6,024 to 3,459, but the release's targets are 24.69 mW and 3,000. `signoff/pending` lists both
-as open, with their cause: every tree that reached the hold-buffer target in runs/011, and the one change
+| Figure | Release 1.2 (run 012 database) | Release 1.3 (run 015) |
+|---|---|---|
+| Cells added, removed, resized, moved (sign-off `frozen`) | | 54, 0, 0, 0 |
+| Nets rerouted (sign-off `frozen`) | | 174 |
+| Cells on the final database, utilization | 103,568, 52.2% | 103,622, 52.2% |
+| Setup at SS (clk), hold at FF, sign-off | +20.3 ps, +4.5 ps | +20.5 ps, +4.4 ps |
+| Hold at FF on the 62 new and touched endpoints, both modes | | +14.7 ps |
+| Standard-cell power at full load, TT | 25.429 mW | 25.430 mW |
+| Idle and partial power, and their share of full load | 2.769 mW (10.9%), 9.175 mW (36.1%) | 2.770 mW (10.9%), 9.176 mW (36.1%) |
+| SLVT share | 3.1% | 3.1% |
+| Clock-gated flops | 98.8% | 98.8% |
+| Hold buffers | 3,459 | 3,465 |
+| Scan chain lengths | 2,032 to 2,033 | 2,032 to 2,045 |
+| Workload power with the SRAMs (sign-off, estimate) | 48.87 mW | 48.87 mW |
+
+The release 1.2 column is run 012's database, signed off again in run 015 with the same figures. Release
+1.2 itself (commit 6a31d73) built the block from an empty build folder on the frozen outline, 259.20 x
+172.80 um (44,789.8 um²), with the recovery flow of commit 2066dae (runs/010 to runs/012). Against release
+1.1 (run 008), standard-cell power at full load fell 2.1%, to 25.429 mW, and the hold buffers from 6,024 to
+3,459, but release 1.2's targets are 24.69 mW and 3,000. `signoff/pending` lists both as open for both
+databases, with their cause: every tree that reached the hold-buffer target in runs/011, and the one change
 large enough for the power target (a BUFx8 root buffer), took utilization below the 52% that the frozen
-outline allows. Run 013 took that BUFx8 root to the final database: 23.766 mW and 2,976 hold buffers, both
-targets met, at 51.7% utilization, so it is no release on this outline. The block's own shift SDC, which sign-off reads, now holds the scan flops' SE pins at 1, as
-the delivered one does. Release 1.1 (commit 14ddba2, run 008's layout) is described in runs/009.
+outline allows. Run 013 took that BUFx8 root to the final database: 23.766 mW and 2,976 hold buffers at
+51.7% utilization, so it is no release on this outline, and the utilization target governs. Release 1.1
+(commit 14ddba2, run 008's layout) is described in runs/009.
 
 | Figure | Release 1.1 (run 008) | Release 1.2 (run 012) |
 |---|---|---|
@@ -52,9 +72,10 @@ the delivered one does. Release 1.1 (commit 14ddba2, run 008's layout) is descri
 ## Targets
 
 Figures are from run 012 (`make signoff SIGNOFF_ARGS=--record` in a clean clone at 6a31d73, recorded in
-`runs/signoff.csv`), taken on the final database after the ECO, unless the run column says otherwise.
-The last two rows are release 1.2's own targets, which the locked limits don't carry. Run 008's figures
-are in runs/008 and runs/009.
+`runs/signoff.csv`), taken on release 1.2's final database after the timing ECO, unless the run column
+says otherwise. Run 015 signed the same database off again with the same figures. The rows marked
+release 1.2 and ECO 1 are the releases' own targets, which the locked limits don't carry. Run 008's
+figures are in runs/008 and runs/009.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,6 +100,12 @@ are in runs/008 and runs/009.
 | DRC, LVS, detailed routing, antennas | clean | 0 router violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 012 |
 | Standard-cell power at full load (release 1.2) | at most 24.69 mW, 5% below run 008's 25.987 mW, same script | 25.429 mW: **open**, listed in `signoff/pending` | run 012 |
 | Hold buffers on the final database (release 1.2) | at most 3,000 | 3,459: **open**, listed in `signoff/pending` | run 012 |
+| Sign-off of the ECO database (ECO 1) | SIGNOFF PASS of `csu_eco1`, `--release` passing, every own check | SIGNOFF PASS and `--release` pass (31 passed); own checks as release 1.2, with the same two open | run 015 |
+| Release cells moved (ECO 1) | 0 | 0 (sign-off `cells_moved`) | run 015 |
+| Cells added (ECO 1) | at most 200 | 54 (20 flops, 28 logic cells, 6 hold buffers) | run 015 |
+| Setup at SS, clk (ECO 1) | within 5 ps of +20.3 ps | +20.5 ps (sign-off) | run 015 |
+| Hold at FF, both modes (ECO 1) | no negative slack, +5 ps on every new or touched endpoint | +4.4 ps worst (the release's AHB input path), +14.7 ps on the 62 new and touched endpoints | run 015 |
+| Scan (ECO 1) | all eight chains shift through the new flops, lengths within the release's spread plus the new flops | all eight pass, 2,032 to 2,045 flops | run 015 |
 
 ## Layout of the repository
 
@@ -100,16 +127,18 @@ are in runs/008 and runs/009.
 make ci
 ```
 
-It runs two parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`,
-and synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line
-that matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl`. `.ci/run` installs what is missing and calls it. `.ci/run` on a
-clean clone of 82ac11d, which records release 1.2, with an empty HOME, took 7 minutes 33 seconds with the
-two parts side by side, while a layout trial used four of the machine's cores (runs/012). On the release
-1.1 commit it took 7 minutes 46 seconds (runs/009). Both are inside the 20 minutes that we aim at.
+It runs three parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`;
+synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line that
+matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
+database and `scripts/check_floorplan.tcl`; and ECO 1's patches applied to a copy, with `signoff run
+signoff/csu_eco1.toml --only lock,design,bench` on the patched copy. `.ci/run` installs what is missing and
+calls it. `.ci/run` on a clean clone of 8455b60 with an empty HOME took 8 minutes 39 seconds, while the own
+checks of run 015 used part of the machine (runs/015). On the release 1.2 records it took 7 minutes 33
+seconds (runs/012). Both are inside the 20 minutes that we aim at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
-the final database, `make views` writes and reads back the hand-off views, `make picture` draws the
+release 1.2's final database and ECO 1's database side by side, `make eco1` builds the ECO, `make
+eco1-views` its hand-off views and `make eco1-picture` the picture of its cells, `make views` writes and reads back the hand-off views, `make picture` draws the
 picture above, `make input-hold` reports the inputs' hold requirement from the views, `make congestion`
 maps the global routes, and `make bumps` writes `signoff/power.toml` (the IR feed points) from the
 floorplan.
@@ -117,7 +146,7 @@ floorplan.
 ## Own checks
 
 Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when it cannot run. `make
-signoff` runs them after the sign-off command. A miss that `signoff/pending` lists under the check's name is
+signoff` runs them after the sign-off command, on release 1.2's database and on ECO 1's. A miss that `signoff/pending` lists under the check's name is
 reported as open, and any other miss fails the target.
 
 | Script | Checks |
@@ -133,6 +162,8 @@ reported as open, and any other miss fails the target.
 | `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (`make views`) |
 | `scripts/full_load_power.sh` | standard-cell power at full load from the power report against release 1.2's 24.69 mW |
 | `scripts/hold_buffers.tcl` | hold buffers on the final database against release 1.2's 3,000, by the endpoint class that they serve, with the clock skew there |
+| `eco/eco1/compare_registers.sh` | only the listed new registers differ between release 1.2's synthesis and the patched copy's, ahead of the ECO stage |
+| `eco/eco1/report.tcl` | hold of 5 ps or more at FF on every new and touched endpoint of ECO 1, one mode a session; clock arrival of the old sinks on the touched leaf nets; the ECO's chain report, traced from each `scan_out` |
 | `scripts/input_hold.tcl` | the inputs' hold requirement after the clock edge at the pin, from the delivered views, one corner a session (`make input-hold`; a report for the integration notes, no limit) |
 
 ## Tools
@@ -145,6 +176,15 @@ reported as open, and any other miss fails the target.
 - GNU make, jq, coreutils, ImageMagick (the picture only)
 
 ## Known weaknesses
+
+- ECO 1: the bench cannot see when a cluster enters pass 1, so it accepts a switch of `sat_veto` at any
+  single point in close order. A cluster that closes within about 44 cycles of a `CTRL` write or of the
+  end of `hresetn` may use either setting. The veto shows only on purpose-built saturated clusters, and the
+  mutant that reads the bit from side-table slot 0 is caught by the `fabric_reset` run alone.
+- ECO 1: with a `CTRL` write in the first `hclk` cycle after `hresetn`, the specification does not say
+  whether the reset values reach the core on their own first. The bench accepts either.
+- ECO 1: the own power checks run the released bench's workload, in which `sat_veto` stays 0. Sign-off's
+  `power` runs the patched bench.
 
 - The design is about twice the first estimate of 52,000 cells (runs/001). The split decision's one-stage
   map comparisons, the pass-1 bins with their snapshot and the cell store's queues in flip-flops drive it.
