@@ -134,7 +134,8 @@ figures that this run recorded: ``SIGNOFF PASS csu_eco1: 31 passed; not applicab
 levels``, with ``lock``, ``faults`` and ``record``.
 
 ``.ci/run`` on a clean clone of 8455b60 with an empty HOME passed in 8 min 39 s, with its three parts side by
-side, while the own checks of this run used part of the machine.
+side, while the own checks of this run used part of the machine. On a clean clone of 74a7996, which
+records this run, it passed in 9 min 19 s on an otherwise idle machine.
 
 Not checked, and left
 ---------------------

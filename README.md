@@ -132,8 +132,8 @@ synthesis, the floorplan and global placement (which stop on an unconstrained en
 matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
 database and `scripts/check_floorplan.tcl`; and ECO 1's patches applied to a copy, with `signoff run
 signoff/csu_eco1.toml --only lock,design,bench` on the patched copy. `.ci/run` installs what is missing and
-calls it. `.ci/run` on a clean clone of 8455b60 with an empty HOME took 8 minutes 39 seconds, while the own
-checks of run 015 used part of the machine (runs/015). On the release 1.2 records it took 7 minutes 33
+calls it. `.ci/run` on a clean clone of 74a7996, which records release 1.3, with an empty HOME took 9 minutes 19
+seconds on an otherwise idle machine (runs/015). On the release 1.2 records it took 7 minutes 33
 seconds (runs/012). Both are inside the 20 minutes that we aim at.
 
 `make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
