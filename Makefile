@@ -1,19 +1,25 @@
 include flow/config.mk
 include flow/layout.mk
 
+# The speed grade's second make reads its own settings over the release's.
+DESIGN_JSON = design.json
+ifeq ($(GRADE),csu_1100)
+include grade/csu_1100/settings.mk
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 ifndef RTL_FILES
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 endif
 
 STAMPS  = $(BUILD_DIR)/stamps
 LOGS    = $(BUILD_DIR)/logs
 REPORTS = $(BUILD_DIR)/reports
 
-export BUILD_DIR TOP NUM_THREADS RTL_FILES FUNC_SDC SHIFT_SDC
+export BUILD_DIR TOP NUM_THREADS RTL_FILES FUNC_SDC SHIFT_SDC DESIGN_JSON BENCH_PERIOD_NS USEFUL_SKEW POWER_SETTINGS
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export SLOW_LIB_FILES FAST_LIB_FILES FLOP_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
 export ABC_SCRIPT ADDER_EXTRA_MAP ABC_DRIVER_CELL ABC_LOAD_FF
@@ -26,7 +32,8 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
+GRADE_PHONY = csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
+.PHONY: $(GRADE_PHONY) all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -48,7 +55,7 @@ endef
 # Synthesis reads only the top, files, include folders and defines of design.json, so a change to
 # the bench's part of it does not rerun the flow.
 SYNTH_INPUTS = flow/synth.tcl flow/config.mk $(RTL_FILES)
-SYNTH_DESIGN = $(shell jq -c '{top, files, inc, defines}' design.json)
+SYNTH_DESIGN = $(shell jq -c '{top, files, inc, defines}' $(DESIGN_JSON))
 
 $(STAMPS)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(SYNTH_DESIGN))
@@ -133,19 +140,22 @@ bumps: $(BUILD_DIR)/2_floorplan.odb
 CTS_INPUT = $(if $(SCAN_ODB),$(SCAN_ODB),$(BUILD_DIR)/3_place.odb)
 BACK_END_INPUTS = flow/report.tcl $(COMMON_INPUTS)
 
-$(STAMPS)/cts.inputs: $(CTS_INPUT) flow/cts.tcl $(BACK_END_INPUTS) FORCE
+# The grade's tree stage runs the release's and then its own steps, which CTS_SCRIPT names.
+CTS_SCRIPT ?= flow/cts.tcl
+
+$(STAMPS)/cts.inputs: $(CTS_INPUT) flow/cts.tcl $(CTS_SCRIPT) $(GRADE_INPUTS) $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/4_cts.odb,$(REPAIR_STAMP) $(CTS_INPUT))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
-	CTS_INPUT=$(CTS_INPUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	CTS_INPUT=$(CTS_INPUT) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts.log
 	$(finish)
 
 cts: $(BUILD_DIR)/4_cts.odb
 
 # ROUTING
 # The detailed router gives the same wires only at the same thread count, so it has its own.
-ROUTE_THREADS = 8
+ROUTE_THREADS ?= 8
 ROUTE_STAMP = $(LAYOUT_STAMP) ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMPS)/grt.inputs: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(BACK_END_INPUTS) FORCE
@@ -253,8 +263,9 @@ ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 RELEASE_DIR  = build/$(DESIGN)
 ECO1_MAKE    = $(MAKE) BUILD_DIR=$(ECO1_DIR) FINAL_INPUT=$(ECO1_DIR)/5_eco1.odb
 
-# The flow's stages run again in the ECO's folder by a second make, which sees none of these rules.
-ifneq ($(BUILD_DIR),$(ECO1_DIR))
+# The flow's stages run again in the ECO's folder by a second make, which sees none of these rules,
+# and so does the grade's.
+ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 # A patch that does not apply whole stops the build. The copy's file list holds the hashes of
 # the patched sources, so that later stages follow their content.
 $(ECO1_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES) FORCE
@@ -329,34 +340,87 @@ eco1-views: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) views
 endif
 
+# SPEED GRADE
+# csu_1100 (doc/plan.rst, "Speed grade") implements release 1.3's function anew with clk at 909 ps.
+# Its patched copy is made here, and a second make with GRADE=csu_1100 runs the release's stages
+# in the grade's folder with the settings of grade/csu_1100/settings.mk.
+GRADE_DIR     = build/csu_1100
+GRADE_SRC     = $(GRADE_DIR)/src
+GRADE_STAMPS  = $(GRADE_DIR)/stamps
+GRADE_PATCHES = $(ECO1_PATCHES) grade/csu_1100/tb_hclk.patch
+GRADE_MAKE    = $(MAKE) GRADE=csu_1100
+
+ifeq ($(BUILD_DIR),$(RELEASE_DIR))
+$(GRADE_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(GRADE_PATCHES) FORCE
+	@mkdir -p $(dir $@)
+	$(call stamp,$(GRADE_SRC)/sources.sha256,)
+
+$(GRADE_SRC)/sources.sha256: $(GRADE_STAMPS)/src.inputs
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
+	$(finish)
+
+csu_1100-src: $(GRADE_SRC)/sources.sha256
+
+csu_1100: csu_1100-src
+	$(GRADE_MAKE) final
+
+# The hand-off views, read back, and the idle, partial and full-load power at the grade's clocks
+csu_1100-views: csu_1100
+	$(GRADE_MAKE) views power-views POWER_SETTINGS=signoff/power_1100.toml
+
+# The grade's IR feed points are the release's, and its SRAM estimates are scaled by frequency.
+csu_1100-bumps: csu_1100-src
+	$(GRADE_MAKE) $(GRADE_DIR)/2_floorplan.odb
+	BUMP_ODB=$(GRADE_DIR)/2_floorplan.odb BUMP_OUTPUT=signoff/power_1100.toml \
+	  BUMP_MACRO_MW="fakeram_256x128 2.2 fakeram7_64x256 1.65" \
+	  BUMP_MACRO_NOTE="estimates, the release's 2.0 and 1.5 mW scaled by frequency" \
+	  $(OPENROAD) scripts/bump_sources.tcl
+endif
+
+# Power of a final database in the views folder, by the own script
+power-views: $(BUILD_DIR)/final.odb
+	bash scripts/power_report.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(VIEWS)/power
+
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run
 # after it whatever its verdict. A check that cannot run fails like one that misses its target.
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
-# Two runs go side by side, so each takes half the machine.
-SIGNOFF_JOBS = 7
+# Three runs go side by side, so each takes a third of the machine.
+SIGNOFF_JOBS = 5
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
-CHECK_SHELL = reset_xcheck scan_shift power_report full_load_power operand_isolation
-CHECK_TCL = gating_share slvt_share utilization hold_buffers
+CHECK_SHELL ?= reset_xcheck scan_shift power_report full_load_power operand_isolation
+CHECK_TCL ?= gating_share slvt_share utilization hold_buffers
 
-# The release and the ECO database are signed off side by side, each by its own configuration
-# and with every own check, once the ECO is built. The second make works in the ECO's folder.
+# The builds run side by side, the ECO once the release is built. Then the release, the ECO
+# database and the grade are signed off side by side, each by its own configuration and with
+# every own check.
 SIGNOFF_CONFIG = $(DESIGN)
 CHECKS_DIR = build/checks
 
 signoff:
 	@status=0; \
-	$(MAKE) $(BUILD_DIR)/final.odb eco1 || status=1; \
-	$(MAKE) -j 2 -k signoff-release signoff-eco1 || status=1; \
+	$(MAKE) -j 2 signoff-builds || status=1; \
+	$(MAKE) -j 3 -k signoff-release signoff-eco1 signoff-1100 || status=1; \
 	exit $$status
+
+signoff-builds: $(BUILD_DIR)/final.odb eco1 csu_1100
 
 signoff-release: $(BUILD_DIR)/final.odb
 	$(MAKE) signoff-checks
 
 signoff-eco1:
 	$(ECO1_MAKE) signoff-checks SIGNOFF_CONFIG=csu_eco1 CHECKS_DIR=$(ECO1_DIR)/checks
+
+signoff-1100: csu_1100
+	$(GRADE_MAKE) signoff-checks SIGNOFF_CONFIG=csu_1100 CHECKS_DIR=$(GRADE_DIR)/checks POWER_SETTINGS=signoff/power_1100.toml
 
 signoff-checks: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
@@ -394,10 +458,10 @@ signoff-checks: $(BUILD_DIR)/final.odb
 	if [ -n "$$unlisted" ]; then echo "make signoff ($(SIGNOFF_CONFIG)): failed:$$unlisted" >&2; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-# The checks of the RTL and bench and the trial layout need nothing of each other, so they run
-# side by side.
+# The checks of the RTL and bench and the trial layouts need nothing of each other, so they run
+# side by side. Only the grade's macro comparison waits for both placements.
 ci:
-	$(MAKE) -j 3 ci-checks ci-layout ci-eco1
+	$(MAKE) -j 4 ci-checks ci-eco1 ci-1100-floorplan
 
 ci-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
@@ -411,6 +475,20 @@ ci-layout:
 	$(MAKE) gpl
 	$(SIGNOFF) --early $(BUILD_DIR)/3_gpl.odb --out $(BUILD_DIR)/signoff-early
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The grade: its bench copy at its clocks, its placement's constraints and taps, and its chains
+# shifted on the stitched placement
+ci-1100: csu_1100-src
+	signoff run signoff/csu_1100.toml -j 2 --only lock,design,bench --out $(GRADE_DIR)/signoff-ci
+	$(GRADE_MAKE) scan
+	signoff run signoff/csu_1100.toml -j 2 --early $(GRADE_DIR)/3_gpl.odb --out $(GRADE_DIR)/signoff-early
+	bash scripts/scan_shift.sh $(GRADE_DIR)/3_scan.odb $(GRADE_DIR)/reports/scan_chains.rpt $(GRADE_DIR)/checks/scan_shift \
+	  2>&1 | tee $(GRADE_DIR)/logs/scan_shift.log
+
+# The grade's floorplan check, with the macros held to the release's
+ci-1100-floorplan: ci-layout ci-1100
+	BUILD_DIR=$(GRADE_DIR) MACRO_REFERENCE_ODB=$(BUILD_DIR)/3_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(GRADE_DIR)/logs/check_floorplan.log
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -97,6 +97,50 @@ foreach inst [$block getInsts] {
 record macros [expr {[lsort [dict keys $banks]] eq {0 1 2 3} && [llength $histogram] == 1}] \
   "banks [lsort [dict keys $banks]], [llength $histogram] histogram macro"
 
+# MACROS AGAINST A REFERENCE
+# With MACRO_REFERENCE_ODB set, every macro must keep its name, master, location and orientation
+# from that database, which is read into a second database object of the same session. Each
+# database's locations are converted with its own units.
+proc macro_placement {block dbu} {
+  set placement {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      dict set placement [$inst getName] [list [[$inst getMaster] getName] \
+        [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
+    }
+  }
+  return $placement
+}
+
+set reference_odb [setting MACRO_REFERENCE_ODB ""]
+if {$reference_odb ne ""} {
+  set reference_db [odb::dbDatabase_create]
+  if {![file readable $reference_odb] || [catch {odb::read_db $reference_db $reference_odb}]
+      || [$reference_db getChip] eq "NULL"} {
+    record "macros as reference" 0 "cannot read $reference_odb"
+  } else {
+    set reference [macro_placement [[$reference_db getChip] getBlock] [[$reference_db getTech] getDbUnitsPerMicron]]
+    set placement [macro_placement $block [$tech getDbUnitsPerMicron]]
+    set differences {}
+    dict for {name place} $reference {
+      if {![dict exists $placement $name]} {
+        lappend differences "$name missing"
+      } elseif {[dict get $placement $name] ne $place} {
+        lappend differences "$name [join [dict get $placement $name]] (reference [join $place])"
+      }
+    }
+    dict for {name place} $placement {
+      if {![dict exists $reference $name]} {
+        lappend differences "$name not in the reference"
+      }
+    }
+    record "macros as reference" [expr {[dict size $reference] > 0 && [llength $differences] == 0}] \
+      "[dict size $placement] macros against [dict size $reference] in $reference_odb, [llength $differences] differ: [join [lrange $differences 0 2] ", "]"
+  }
+  odb::dbDatabase_destroy $reference_db
+}
+
 proc pin_side {inst} {
   set box [$inst getBBox]
   set west 0

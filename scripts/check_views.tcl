@@ -17,6 +17,13 @@ file mkdir $reports
 set scripts [file dirname [info script]]
 set flow [file join $scripts .. flow]
 
+# The flow delivers each mode's SDC under the file name of its source, so a grade's own
+# functional SDC (csu_1100_func.sdc) keeps its name in the views.
+set sdc_views {}
+foreach {mode name default} {func FUNC_SDC csu_func.sdc shift SHIFT_SDC csu_shift.sdc} {
+  dict set sdc_views $mode [file tail [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]]
+}
+
 set results {}
 proc record {name passed detail} {
   lappend ::results [list $name [expr {$passed ? "PASS" : "FAIL"}] $detail]
@@ -123,7 +130,8 @@ if {$check ni {block func shift}} {
 # The flow's own loader reads the netlist. A warning while the SDC is read, above all a name
 # that matches nothing, fails the view, so an SDC that does not stand alone fails here.
 if {$check in {func shift}} {
-  foreach view [list $top.v ${top}_slow.spef ${top}_fast.spef csu_$check.sdc] {
+  set sdc_view [dict get $sdc_views $check]
+  foreach view [list $top.v ${top}_slow.spef ${top}_fast.spef $sdc_view] {
     if {![file readable $views/$view]} {
       stop "no view $views/$view"
     }
@@ -167,12 +175,12 @@ if {$check in {func shift}} {
   record parasitics [expr {$loaded == 0 && $partial == 0}] \
     "$loaded loaded drivers without parasitics, $partial partial, $missing unloaded outputs without wire"
 
-  if {[catch {tee -variable sdc_log [list read_sdc $views/csu_$check.sdc]} message]} {
-    record constraints 0 "csu_$check.sdc does not read alone: $message"
+  if {[catch {tee -variable sdc_log [list read_sdc $views/$sdc_view]} message]} {
+    record constraints 0 "$sdc_view does not read alone: $message"
     report_results
   }
   set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $sdc_log]
-  record constraints [expr {[llength $problems] == 0}] "csu_$check.sdc read alone: [llength $problems] warnings [lrange $problems 0 2]"
+  record constraints [expr {[llength $problems] == 0}] "$sdc_view read alone: [llength $problems] warnings [lrange $problems 0 2]"
 
   tee -variable setup_log {check_setup -unconstrained_endpoints}
   set unconstrained 0
@@ -425,7 +433,7 @@ link_design ${top}_ports
 # arcs count from its clock pin, so every delay moves by the mean arrival that the SDC states,
 # the slow corner's for setup and the fast corner's for hold. Derates and exceptions belong to
 # the paths inside, which the model already holds.
-set sdc $views/csu_func.sdc
+set sdc $views/[dict get $sdc_views func]
 if {![file readable $sdc]} {
   stop "no view $sdc"
 }

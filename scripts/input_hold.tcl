@@ -24,7 +24,11 @@ if {$corner ni {slow fast}} {
 }
 set top $::env(TOP)
 set views $::env(BUILD_DIR)/views
-foreach file [list $views/$top.v $views/${top}_$corner.spef $views/csu_func.sdc] {
+
+# The views hold the functional SDC under the file name of its source.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "csu_func.sdc"}]
+set sdc $views/[file tail $func_sdc]
+foreach file [list $views/$top.v $views/${top}_$corner.spef $sdc] {
   if {![file readable $file]} {
     stop "$file is missing"
   }
@@ -37,7 +41,7 @@ foreach lib [concat $libraries $::env(MACRO_LIB_FILES)] {
 read_verilog $views/$top.v
 link_design $top
 read_spef $views/${top}_$corner.spef
-read_sdc $views/csu_func.sdc
+read_sdc $sdc
 
 set interfaces {
   "AHB inputs"               hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}

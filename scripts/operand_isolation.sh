@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Usage: scripts/operand_isolation.sh [netlist or .odb, default build/csu/final.v] [output folder, default build/checks/operand_isolation]
+# DESIGN_JSON and BENCH_PERIOD_NS name another design's description and bench clock period
+# (default design.json and 1.0).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 design="${1:-build/csu/final.v}"
 out="${2:-build/checks/operand_isolation}"
 jobs="${JOBS:-3}"
+design_json="${DESIGN_JSON:-design.json}"
+period_ns="${BENCH_PERIOD_NS:-1.0}"
 
 stop() {
   echo "operand_isolation: cannot run: $*" >&2
@@ -18,7 +22,8 @@ for tool in verilator openroad jq; do
 done
 [ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set"
 [ -f "$design" ] || stop "design $design not found"
-mapfile -t bench_files < <(jq -r '.bench.files[]' design.json) || stop "cannot read the bench of design.json"
+[ -f "$design_json" ] || stop "design description $design_json not found"
+mapfile -t bench_files < <(jq -r '.bench.files[]' "$design_json") || stop "cannot read the bench of $design_json"
 mkdir -p "$out"
 source scripts/cell_models.sh
 
@@ -128,14 +133,14 @@ verilator --binary --timing --timescale 1ns/1ps --build-jobs "$jobs" \
 # The first run gives the window, and the second counts within it. The bench seeds itself,
 # so both runs are the same.
 log="$out/partial.log"
-timeout 1800 "$out/obj/Visolation_tb" +test=partial +period_ns=1.0 > "$log" 2>&1 || stop "partial run stopped, see $log"
+timeout 1800 "$out/obj/Visolation_tb" +test=partial "+period_ns=$period_ns" > "$log" 2>&1 || stop "partial run stopped, see $log"
 grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log" || stop "the partial run does not pass on the netlist, see $log"
 from=$(awk '$1 == "FIGURE" && $2 == "partial_start_ns" {print $3}' "$log")
 to=$(awk '$1 == "FIGURE" && $2 == "partial_end_ns" {print $3}' "$log")
 [ -n "$from" ] && [ -n "$to" ] || stop "no FIGURE partial_start_ns and partial_end_ns in $log"
 
 log="$out/partial.window.log"
-timeout 1800 "$out/obj/Visolation_tb" +test=partial +period_ns=1.0 "+window_from_ns=$from" "+window_to_ns=$to" \
+timeout 1800 "$out/obj/Visolation_tb" +test=partial "+period_ns=$period_ns" "+window_from_ns=$from" "+window_to_ns=$to" \
   > "$log" 2>&1 || stop "partial run over the window stopped, see $log"
 
 # RESULT

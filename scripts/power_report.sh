@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/power_report.sh [design: .odb or netlist] [SPEF] [output folder, default build/checks/power]
 # Without a design it takes build/csu/final.odb with build/csu/final_slow.spef, or the synthesized
-# netlist until that exists.
+# netlist until that exists. DESIGN_JSON, BENCH_PERIOD_NS and FUNC_SDC name another design's
+# description, bench clock period and functional SDC (default design.json, 1.0 and constraints/csu_func.sdc).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -9,6 +10,9 @@ design="${1:-}"
 spef="${2:-}"
 out="${3:-build/checks/power}"
 jobs="${JOBS:-3}"
+design_json="${DESIGN_JSON:-design.json}"
+period_ns="${BENCH_PERIOD_NS:-1.0}"
+sdc="${FUNC_SDC:-constraints/csu_func.sdc}"
 
 stop() {
   echo "power_report: cannot run: $*" >&2
@@ -22,6 +26,8 @@ if [ -z "$design" ]; then
 fi
 [ -f "$design" ] || stop "design $design not found"
 [ -z "$spef" ] || [ -f "$spef" ] || stop "SPEF $spef not found"
+[ -f "$design_json" ] || stop "design description $design_json not found"
+[ -f "$sdc" ] || stop "SDC $sdc not found"
 
 # TOOLS
 for tool in verilator openroad make jq python3; do
@@ -54,7 +60,7 @@ for file in $power_libs $power_lefs; do
 done
 
 # BUILD
-mapfile -t bench_files < <(jq -r '.bench.files[]' design.json) || stop "cannot read the bench of design.json"
+mapfile -t bench_files < <(jq -r '.bench.files[]' "$design_json") || stop "cannot read the bench of $design_json"
 wrapper=tests/cases/csu_activity_tb.sv
 verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps --build-jobs "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY --top-module csu_activity_tb \
@@ -75,13 +81,13 @@ for window in load:workload partial:partial idle:idle; do
   name="${window%%:*}"
   test="${window##*:}"
   log="$out/$name.log"
-  timeout 3600 "$simulator" "+test=$test" +period_ns=1.0 > "$log" 2>&1 || stop "run $test stopped, see $log"
+  timeout 3600 "$simulator" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || stop "run $test stopped, see $log"
   grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log" || stop "run $test does not pass on the netlist, see $log"
   from=$(figure "$log" "${name}_start_ns") || stop "no FIGURE ${name}_start_ns in $log"
   to=$(figure "$log" "${name}_end_ns") || stop "no FIGURE ${name}_end_ns in $log"
 
   saif="$out/$name.saif"
-  timeout 3600 "$simulator" "+test=$test" +period_ns=1.0 "+activity_file=$saif.raw" \
+  timeout 3600 "$simulator" "+test=$test" "+period_ns=$period_ns" "+activity_file=$saif.raw" \
     "+activity_from_ns=$from" "+activity_to_ns=$to" > "$out/$name.trace.log" 2>&1 \
     || stop "traced run $test stopped, see $out/$name.trace.log"
   [ -s "$saif.raw" ] || stop "no activity written for $name"
@@ -117,7 +123,7 @@ for line in text.split("\n"):
 open(target, "w").write("\n".join(kept))
 EOF
 
-  POWER_DESIGN="$design" POWER_LIBS="$power_libs" POWER_LEFS="$power_lefs" POWER_SDC=constraints/csu_func.sdc POWER_SPEF="$spef" \
+  POWER_DESIGN="$design" POWER_LIBS="$power_libs" POWER_LEFS="$power_lefs" POWER_SDC="$sdc" POWER_SPEF="$spef" \
     POWER_SAIF="$saif" POWER_SCOPE=csu_activity_tb/u_bench/dut POWER_WINDOW="$name" POWER_FROM_NS="$from" POWER_TO_NS="$to" \
     POWER_REPORT="$out/$name.rpt" openroad -no_init -exit scripts/power_report.tcl > "$out/$name.power.log" 2>&1 \
     || { grep "POWER ERROR" "$out/$name.power.log" >&2 || true; stop "power of $name not computed, see $out/$name.power.log"; }
@@ -125,11 +131,19 @@ EOF
   results+=("$line")
 done
 
+# SRAM ESTIMATES
+# The SRAM figures rest on typical-only views, and the IR analysis adds each macro's estimate from
+# the power settings on top of them.
+power_settings="${POWER_SETTINGS:-signoff/power.toml}"
+[ -f "$power_settings" ] || stop "power settings $power_settings not found"
+bank_mw=$(sed -n 's/^macro_mw\.fakeram_256x128 *= *\([0-9.]*\).*/\1/p' "$power_settings")
+histogram_mw=$(sed -n 's/^macro_mw\.fakeram7_64x256 *= *\([0-9.]*\).*/\1/p' "$power_settings")
+[ -n "$bank_mw" ] && [ -n "$histogram_mw" ] || stop "no SRAM estimates in $power_settings"
+
 # RESULT
-# The SRAM figures rest on typical-only views, and the IR analysis adds the specification's
-# 2 mW a list bank and 1.5 mW for the histogram buffer on top of them.
 status=0
-printf '%s\n' "${results[@]}" | awk -v design="$design" -v spef="${spef:-none}" -v out="$out" '
+printf '%s\n' "${results[@]}" | awk -v design="$design" -v spef="${spef:-none}" -v out="$out" \
+  -v bank="$bank_mw" -v histogram="$histogram_mw" '
   {
     power[$2] = $4; macros[$2] = $6; annotated[$2] = $8
   }
@@ -146,7 +160,7 @@ printf '%s\n' "${results[@]}" | awk -v design="$design" -v spef="${spef:-none}" 
       share[order[i]] = 100 * power[order[i]] / power["load"]
       printf "%-8s %10.3f %11.1f%% %11.3f (estimate)\n", order[i], power[order[i]], share[order[i]], macros[order[i]]
     }
-    printf "IR analysis adds 9.500 mW to the SRAMs (2 mW a list bank, 1.5 mW the histogram buffer, estimate)\n"
+    printf "IR analysis adds %.3f mW to the SRAMs (%g mW a list bank, %g mW the histogram buffer, estimate)\n", 4 * bank + histogram, bank, histogram
     idle = share["idle"]
     partial = share["partial"]
     printf "idle_power_ratio %.1f%% <=15%% %s\n", idle, idle <= 15 ? "PASS" : "FAIL"

@@ -106,10 +106,13 @@ foreach column $columns {
 }
 
 # WINDOW REPORT
+# The period is rounded to whole picoseconds to keep the error of the unit conversion out of the
+# cycle count.
 set from $::env(POWER_FROM_NS)
 set to $::env(POWER_TO_NS)
+set period_ns [expr {round(1e12 * [sta::time_ui_sta [get_property [get_clocks clk] period]]) / 1000.0}]
 set output [open $::env(POWER_REPORT) w]
-puts $output "window     $window, $from to $to ns ([expr {round($to - $from)}] cycles of clk)"
+puts $output "window     $window, $from to $to ns ([expr {round(($to - $from) / $period_ns)}] cycles of clk)"
 puts $output "design     $design, $parasitics, TT"
 puts $output "activity   [format %.1f $coverage]% of pins annotated from [file tail $::env(POWER_SAIF)]"
 puts $output ""
