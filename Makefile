@@ -32,7 +32,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-GRADE_PHONY = csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
+GRADE_PHONY = csu_1100-first-run csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
 .PHONY: $(GRADE_PHONY) all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
 all: place
 
@@ -374,6 +374,13 @@ csu_1100: csu_1100-src
 csu_1100-views: csu_1100
 	$(GRADE_MAKE) views power-views POWER_SETTINGS=signoff/power_1100.toml
 
+# Release 1.3's final database timed with the grade's SDC, by path class (doc/plan.rst, "Speed grade")
+csu_1100-first-run: eco1
+	@mkdir -p $(GRADE_DIR)/logs
+	BUILD_DIR=$(GRADE_DIR) FUNC_SDC=constraints/csu_1100_func.sdc FIRST_RUN_ODB=$(ECO1_DIR)/final.odb \
+	  FIRST_RUN_SPEF=$(ECO1_DIR)/final_slow.spef $(OPENROAD) grade/csu_1100/first_run.tcl \
+	  2>&1 | tee $(GRADE_DIR)/logs/first_run.log
+
 # The grade's IR feed points are the release's, and its SRAM estimates are scaled by frequency.
 csu_1100-bumps: csu_1100-src
 	$(GRADE_MAKE) $(GRADE_DIR)/2_floorplan.odb
@@ -389,11 +396,11 @@ power-views: $(BUILD_DIR)/final.odb
 
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run
-# after it whatever its verdict. A check that cannot run fails like one that misses its target.
+# beside it whatever its verdict. A check that cannot run fails like one that misses its target.
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
-# Three runs go side by side, so each takes a third of the machine.
-SIGNOFF_JOBS = 5
+# Three runs go side by side with their own checks, so each takes a third of the machine.
+SIGNOFF_JOBS ?= 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
 CHECK_SHELL ?= reset_xcheck scan_shift power_report full_load_power operand_isolation
@@ -425,8 +432,8 @@ signoff-1100: csu_1100
 signoff-checks: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff 2>&1 \
-	  | tee $(LOGS)/8_signoff.log || failed=" signoff"; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff \
+	  > $(LOGS)/8_signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(CHECK_SHELL); do \
 	  if [ ! -e scripts/$$check.sh ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
 	  case $$check in \
@@ -446,6 +453,8 @@ signoff-checks: $(BUILD_DIR)/final.odb
 	  CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/$$check.tcl 2>&1 | tee $(LOGS)/8_$$check.log \
 	    || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(LOGS)/8_signoff.log; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if [ "$$check" != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
