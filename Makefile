@@ -399,23 +399,23 @@ power-views: $(BUILD_DIR)/final.odb
 # beside it whatever its verdict. A check that cannot run fails like one that misses its target.
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
-# Three runs go side by side with their own checks, so each takes a third of the machine.
-SIGNOFF_JOBS ?= 4
+# Two runs go side by side with their own checks, so each takes about a third of the machine.
+SIGNOFF_JOBS ?= 5
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
 CHECK_SHELL ?= reset_xcheck scan_shift power_report full_load_power operand_isolation
 CHECK_TCL ?= gating_share slvt_share utilization hold_buffers
 
 # The builds run side by side, the ECO once the release is built. Then the release, the ECO
-# database and the grade are signed off side by side, each by its own configuration and with
-# every own check.
+# database and the grade are signed off two at a time, each by its own configuration and with
+# every own check. Three sign-off runs at once with their own checks ran out of memory on 48 GB.
 SIGNOFF_CONFIG = $(DESIGN)
 CHECKS_DIR = build/checks
 
 signoff:
 	@status=0; \
 	$(MAKE) -j 2 signoff-builds || status=1; \
-	$(MAKE) -j 3 -k signoff-release signoff-eco1 signoff-1100 || status=1; \
+	$(MAKE) -j 2 -k signoff-release signoff-eco1 signoff-1100 || status=1; \
 	exit $$status
 
 signoff-builds: $(BUILD_DIR)/final.odb eco1 csu_1100

@@ -27,7 +27,9 @@ CTS_SCRIPT   = grade/csu_1100/cts.tcl
 GRADE_INPUTS = grade/csu_1100/settings.mk grade/csu_1100/skew.tcl
 USEFUL_SKEW  = u_store.u_ingest.g_port[0].u_gate.u_icg/CLK=-80 \
   u_store.u_ingest.g_port[1].u_gate.u_icg/CLK=-80 \
-  u_store.cell_ready_reg/CLK=0 \
+  u_store.cell_ready_reg/CLK=-20 \
   u_proc.sub_valid_reg/CLK=20 \
   u_proc.u_out.skid_valid_reg/CLK=20 \
-  u_proc.record_credit_reg/CLK=20
+  u_proc.record_credit_reg/CLK=20 \
+  u_proc.u_pass2.g_lane[0].u_lane.out_valid_reg/CLK=0 \
+  u_proc.u_pass2.g_lane[1].u_lane.out_valid_reg/CLK=0

@@ -47,6 +47,17 @@ foreach entry $::env(USEFUL_SKEW) {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $skew_buffer \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name skew_buffer_$skew_count -net_name skew_net_$skew_count
+
+    # The new net is a data net to the resizer, which removed such buffers as redundant in a
+    # trial, so it is marked as clock and both are held.
+    set skew_net [$iterm getNet]
+    $skew_net setSigType CLOCK
+    $skew_net setDoNotTouch 1
+    foreach candidate [$skew_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        [$candidate getInst] setDoNotTouch 1
+      }
+    }
     estimate_parasitics -placement
     set offset [clock_offset $name $mean]
     incr steps
@@ -93,6 +104,8 @@ puts "CTS: $gate_swaps clock gates swapped to SLVT for their enables"
 close $skew_report
 
 # REPAIR AFTER THE SKEW
+# A swapped master leaves the wire estimates stale, so they are made again first.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 foreach {line count} [regexp -all -inline {Inserted ([0-9]+) hold buffers} [repair_hold]] {
