@@ -274,3 +274,60 @@ The function itself is covered by the config run (saturated clusters with a laye
 and fabric_reset runs, and by twelve mutants of the new lines in ``tests/faults``, each of which fails the
 patched bench. The bench cannot see when a cluster enters pass 1, so a switch of the setting is accepted at
 any single point in close order.
+
+Speed grade
+-----------
+
+The plan of the 1.1 GHz grade (doc/plan.rst, "Speed grade ``csu_1100``") was reviewed the same way, with the
+requirements, the whole plan, the sign-off command's timing, function and layout rules, the kit's Liberty
+and release 1.3's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The outline is fixed, so one point of utilization is about 430 um² of cells, and release 1.3 sits
+       at 52.2%, about 770 um² below 54%. Closing 91 ps on every path by sizing and buffering first grows
+       the cell area by several percent, with more hold buffers behind the faster launch cells, so the
+       utilization band fails before timing closes.
+     - high
+     - Threshold voltage first, on the setup-critical cones only, since it costs no area: the resizer's
+       own order starts with the swap, the clock gates whose enables miss take the SLVT gate, and the
+       release's power recovery then returns every cell with slack to a slower flavour. Sizing, buffering
+       and useful skew come after, inside the 770 um², hold buffers included.
+     - utilization and added cell area by kind at placement, global route and on the final database
+     - open: 52.2% and 18.2% SLVT at global route (run 017), final database not yet built
+   * - S2
+     - The released bench derives ``hclk`` as 2.5 ``clk`` periods, and sign-off runs it at the first
+       clock's period. At 909 ps ``hclk`` would run at 2,273 ps, faster than its SDC, so the bench's clock
+       check and power fail.
+     - high
+     - The grade's bench copy holds ``hclk`` at 2,500 ps by a patch of that line alone
+       (``grade/csu_1100/tb_hclk.patch``), applied after ECO 1's. ``tb/`` stays as released.
+     - every bench run at ``clk`` 909 ps and ``hclk`` 2,500 ps, sign-off's ``design``, ``bench`` and
+       ``power`` of ``csu_1100``, the own power and isolation scripts at the grade's clocks
+     - open: bench runs pass at the grade's clocks (run 018), sign-off's ``power`` not yet run
+   * - S3
+     - The workload power behind the IR estimate is nearer 55 to 60 mW than the plan's 54 mW, since the
+       macros' Liberty energy is charged on every edge and the grade adds cells.
+     - low
+     - The SRAM adders are scaled by frequency to 2.2 mW a bank and 1.65 mW for the histogram buffer,
+       marked as estimates in ``signoff/power_1100.toml``, and the drop is taken from the grade's own
+       database.
+     - sign-off's ``ir`` of ``csu_1100``
+     - open: needs the grade's final database
+   * - S4
+     - The ``clocks`` item's window for registers on port paths narrows from 50 to 45.45 ps, the larger
+       of 5% of the period and 30 ps.
+     - medium
+     - The window was read on release 1.3's tree in the first run, and every useful-skew move keeps the
+       port registers inside it.
+     - first run (run 016), sign-off's ``clocks`` of ``csu_1100``
+     - open: read on release 1.3's tree, 0 of 334 outside (run 016); sign-off's ``clocks`` not yet run

@@ -781,3 +781,145 @@ Own targets
      - no negative slack, and +5 ps or more on every new or touched endpoint
    * - scan
      - all eight chains shift through the new flops
+
+Speed grade ``csu_1100``
+------------------------
+
+The speed grade runs ``clk`` at 909 ps (1.1 GHz) and is a second implementation of release 1.3's
+function, from synthesis to GDS, in release 1.3's outline, pins, macro placement and power grid, so that
+it drops into the same sector slot. Releases 1.2 and 1.3 stay as they are. ``hclk``, scan shift, the port
+budgets in ns, the uncertainties and the derates are the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - ``csu_1100``
+   * - ``clk`` period, functional mode
+     - 1,000 ps
+     - 909 ps
+   * - RTL
+     - ``rtl/`` with ECO 1's patch
+     - the same copy
+   * - testbench
+     - ECO 1's patched bench, ``hclk`` at 2.5 ``clk`` periods
+     - the same, with ``hclk`` held at 2,500 ps
+   * - functional SDC
+     - ``constraints/csu_func.sdc``
+     - ``constraints/csu_1100_func.sdc``
+   * - crossing bound between ``clk`` and ``hclk``
+     - 1,000 ps
+     - 909 ps
+   * - scan ports in functional mode, ``rst_n`` bound
+     - 500 ps (half a period)
+     - 454.5 ps
+   * - outline, pins, macros, grid
+     - frozen at 259.20 x 172.80 um
+     - release 1.3's, through the release's scripts
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget inside the block
+   * - cell stream in, ``cell_ready`` out
+     - 909 - 650 - 30 = 229 ps, against 320 ps at 1.0 GHz
+   * - ``sub_data``, ``sub_valid`` out, ``sub_ready`` in
+     - 909 - 450 - 30 = 429 ps
+   * - AHB in and out
+     - 1,250 - 75 = 1,175 ps, unchanged
+   * - list walk, macro to pointer flop and pointer flop to macro
+     - 879 ps less the macro's 240 ps access with derate, or less its setup
+   * - register to register
+     - 879 ps, against 970 ps, so every path needs 91 ps more than at 1.0 GHz
+
+The port budgets stay in ns because they are the neighbours' own delays. The scan ports in functional mode
+and the ``rst_n`` bound are given as half a period, so they become 454.5 ps.
+
+Implementation
+~~~~~~~~~~~~~~
+
+- ``grade/csu_1100/`` holds the grade's design description, its bench patch, its settings and its tree
+  stage. ``make csu_1100`` copies ``rtl/`` and ``tb/``, applies ECO 1's two patches and the bench patch,
+  and runs the release's stages in ``build/csu_1100`` with the grade's settings, at four threads and six
+  for detailed routing.
+- Synthesis is the release's script on the patched copy. It maps for delay with no period target, so its
+  netlist does not depend on the clock.
+- The floorplan, pins, macros and power grid come from the release's scripts on the same outline, so the
+  footprint is release 1.3's by construction. Sign-off's ``frozen`` item compares ports, pins, pin order
+  and outline with release 1.3's final database, and ``scripts/check_floorplan.tcl`` compares every macro's
+  name, position and orientation with the release's placement.
+- The resizer's own order starts every setup repair with the threshold swap, and the release's power
+  recovery after routing returns every combinational cell with 60 ps of slack to a slower flavour. Only
+  setup-critical cones therefore end in LVT or SLVT.
+- The tree stage (``grade/csu_1100/cts.tcl``) runs the release's, and then moves the clock pins listed
+  below, gives the SLVT gate to every clock gate whose enable misses the setup margin, and repairs again.
+
+Useful skew
+~~~~~~~~~~~
+
+The release's tree, timed at 909 ps, leaves two classes that no data-path repair can close. The two
+cell-stream port clock gates take their enables from ``cell_valid`` and ``cell_data[99]`` through one AND3.
+Their clock pins sit about 120 ps ahead of the mean register arrival, and the gate's setup at SS is 67 ps,
+so the input had to settle about 4 ps before it arrives at the pin even with no logic at all. At 1.0 GHz
+the 91 ps more covered this. The other class is a set of port registers that the tree places late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Arrival against the mean, SS (ps)
+     - Target (ps)
+     - Reason
+   * - ``g_port[0]`` and ``g_port[1]`` clock gates of the ingest
+     - -121 and -123
+     - -80
+     - The enable from the port missed by 47 and 70 ps. The 49 capture flops of each gate move with it,
+       from a mean of -28 ps to about +6 ps, inside the port-register window of 45.45 ps.
+   * - ``cell_ready`` flop
+     - +38
+     - -20
+     - The output missed its 229 ps by 22 ps with the flop late in the tree.
+   * - ``sub_valid``, ``skid_valid`` and ``record_credit`` flops
+     - +48 to +76
+     - +20
+     - They sat outside the port-register window.
+   * - ``out_valid`` flops of both moment lanes
+     - about +76
+     - 0
+     - They launch 24-stage accumulate paths into ``acc_e``, which missed by 28 ps with every cell already
+       SLVT, while their own inputs had 381 ps of slack.
+
+A pin that is too early gets BUFx4 clock buffers in front of it, and one that is too late is moved up the
+tree, one buffer at a time. The new nets are marked as clock nets and held with their buffers, because the
+resizer otherwise removes such buffers as redundant. The hold of the moved flops is repaired with the rest.
+The arrivals are those of the release's tree at SS (runs 016 and 017).
+
+Own targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - sign-off of the grade
+     - SIGNOFF PASS of ``csu_1100`` and of its release run, every own check passing on its database
+   * - setup at SS with ``clk`` at 909 ps, extracted
+     - no negative slack
+   * - hold at FF, both modes
+     - no negative slack
+   * - footprint
+     - ports, pins, pin order and outline of release 1.3, and its macro positions and orientations
+   * - utilization
+     - 53% ± 1 on the final database, with the cell area added over release 1.3 given by kind
+   * - SLVT share
+     - at most 32% of cells
+   * - idle and partial power
+     - at most 15% and 45% of the grade's full load, all three at 909 ps
+   * - full-load power
+     - given beside release 1.3's, with the clock tree and gates, registers and logic apart

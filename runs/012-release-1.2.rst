@@ -338,6 +338,49 @@ took it to the final database: 23.766 mW and 2,976 hold buffers, both targets me
 buffers over the target are 1,850 on SRAM inputs, where each of the 587 pins needs about three of the kit's
 longest delay cell for the fakeram's 50 ps hold.
 
+Release 1.1 and release 1.2
+---------------------------
+
+Release 1.2 (commit 6a31d73) is this run's database, built from an empty build folder on the frozen
+outline, 259.20 x 172.80 um (44,789.8 um²). Release 1.1 is commit 14ddba2 with run 008's layout (run 009).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 008)
+     - Release 1.2 (run 012)
+   * - standard-cell power at full load, TT
+     - 25.987 mW
+     - 25.429 mW
+   * - of it: clock tree and gates, registers, logic
+     - 6.707, 7.589, 11.692 mW
+     - 6.669, 7.601, 11.160 mW
+   * - idle and partial power, share of full load
+     - 11.5%, 36.4%
+     - 10.9%, 36.1%
+   * - hold buffers: SRAM inputs, register D, scan SI, all
+     - 2,317, 1,066, 2,635, 6,024
+     - 1,850, 871, 738, 3,459
+   * - cells on the final database
+     - 106,626
+     - 103,568
+   * - standard-cell area without taps (sign-off ``cell_area_um2``), utilization
+     - 15,418.4 um², 53.0%
+     - 15,069.3 um², 52.2%
+   * - SLVT share
+     - 16.6%
+     - 3.1%
+   * - setup at SS (clk), hold at FF, sign-off
+     - +15.8 ps, +3.4 ps
+     - +20.3 ps, +4.5 ps
+   * - workload power with the SRAMs (sign-off, estimate)
+     - 49.41 mW
+     - 48.87 mW
+   * - register arrival on ``clk`` at SS: mean, spread
+     - 372.1, 73.4 ps
+     - 368.5, 70.7 ps
+
 CI
 --
 

@@ -98,9 +98,9 @@ Release 1.2 and release 1.3
    * - standard-cell power at full load, TT (own check)
      - 25.429 mW
      - 25.430 mW
-   * - idle and partial, share of full load
-     - 10.9%, 36.1%
-     - 10.9%, 36.1%
+   * - idle and partial power, share of full load
+     - 2.769 mW (10.9%), 9.175 mW (36.1%)
+     - 2.770 mW (10.9%), 9.176 mW (36.1%)
    * - clock-gated flops
      - 98.8%
      - 98.8%

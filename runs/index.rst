@@ -168,3 +168,33 @@ area without fill, taps or macros.
      - 103,622
      - 15,080
      - :doc:`015-release-1.3`
+   * - 016
+     - speed grade: release 1.3's final database timed at 909 ps; the release flow at 909 ps to global route
+     - -70.5 (release 1.3 at 909 ps); -72.6 / +665.0 (global route)
+     - -89,693.5; -363.0
+     - +5.6 (global route)
+     - 0
+     - not routed
+     - 103,208 with taps (global route)
+     - not measured
+     - :doc:`016-grade-first-run`
+   * - 017
+     - speed grade: useful skew and SLVT clock gates in the tree stage, to global route
+     - -35.3 / +665.0 (global route)
+     - -326.1
+     - -3.8
+     - 0
+     - not routed
+     - 103,345 with taps (global route)
+     - not measured
+     - :doc:`017-grade-tree-skew`
+   * - 018
+     - release 1.2 and ECO 1 rebuilt and signed off again; the grade's fourth build started
+     - +20.3 / +755.2 (release), +20.5 (ECO 1, sign-off)
+     - 0
+     - +4.4 (ECO 1, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 103,622 (ECO 1)
+     - 15,080 (ECO 1)
+     - :doc:`018-rebuild-and-grade-build`

@@ -29,6 +29,7 @@ proc is_buffer {inst} {
 
 set mean [mean_arrival]
 set skew_count 0
+set skew_nets {}
 foreach entry $::env(USEFUL_SKEW) {
   lassign [split $entry =] name target
   set before [clock_offset $name $mean]
@@ -47,17 +48,7 @@ foreach entry $::env(USEFUL_SKEW) {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $skew_buffer \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name skew_buffer_$skew_count -net_name skew_net_$skew_count
-
-    # The new net is a data net to the resizer, which removed such buffers as redundant in a
-    # trial, so it is marked as clock and both are held.
-    set skew_net [$iterm getNet]
-    $skew_net setSigType CLOCK
-    $skew_net setDoNotTouch 1
-    foreach candidate [$skew_net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        [$candidate getInst] setDoNotTouch 1
-      }
-    }
+    lappend skew_nets [$iterm getNet]
     estimate_parasitics -placement
     set offset [clock_offset $name $mean]
     incr steps
@@ -82,6 +73,19 @@ foreach entry $::env(USEFUL_SKEW) {
   puts $skew_report [format "%-48s %8.1f %8.1f %8.1f %6d" $name $before $target $offset $steps]
   if {abs($offset - $target) > 15.0} {
     utl::warn FLW 211 "useful skew: $name ends at [format %.1f $offset] ps against $target ps"
+  }
+}
+
+# The new nets are data nets to the resizer, which removed such buffers as redundant in a trial,
+# so they are marked as clock and held with their buffers. A held net takes no further buffer,
+# so this comes after every move.
+foreach skew_net $skew_nets {
+  $skew_net setSigType CLOCK
+  $skew_net setDoNotTouch 1
+  foreach candidate [$skew_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      [$candidate getInst] setDoNotTouch 1
+    }
   }
 }
 

@@ -4,7 +4,8 @@ The cluster splitting unit is one sector's share of the endcap calorimeter trigg
 calorimeter cells two per cycle, keeps up to eight open clusters as linked lists in a shared buffer of
 four single-port SRAM banks, walks every closed cluster twice, and sends one or two subcluster records
 with exact energy moments for each cluster. It is a flat ASAP7 block, `csu_top`, at 1.0 GHz with five
-SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
+SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow. The speed grade `csu_1100` is the
+same function with `clk` at 1.1 GHz (909 ps) in the same outline, pins and macro placement.
 
 ![Routed layout of release 1.3](doc/layout.png)
 
@@ -12,100 +13,62 @@ The picture is the routed final database of release 1.3 (run 015), which differs
 by ECO 1's 54 cells: SRAMs along the north edge, the histogram buffer in the north-east corner, the cell
 stream on the west edge and the records on the east edge.
 
-**Status: release 1.3, signed off, with release 1.2's two recovery targets still open.** Release 1.3 is
-release 1.2 with ECO 1, a functional ECO that adds `CTRL[1]` (`sat_veto`). With the bit set in a cluster's
-configuration, a saturated cluster fails the longitudinal test, so it gets kind 2 where the lateral test
-passes and kind 0 otherwise (doc/interface.rst, "Longitudinal test"). With the bit clear, every output is
-that of release 1.2. `rtl/`, `tb/`, the SDC and the flow stay as released, and `make` rebuilds release
-1.2's database. The change is a pair of patches in `eco/eco1/` and a script on release 1.2's final
-database (doc/plan.rst, "ECO 1: saturation veto"). Release 1.3 is commit 77e5f72. In a clean clone at
-77e5f72, `make signoff SIGNOFF_ARGS=--record` (run 015) gave
+**Status: release 1.3 stands, and the 1.1 GHz grade is not signed off.** Release 1.3 (commit 77e5f72) is
+release 1.2 with ECO 1, a functional ECO that adds `CTRL[1]` (`sat_veto`), with which a saturated cluster
+fails the longitudinal test (interface specification, Longitudinal test). With the bit clear, every output
+is that of release 1.2. `make` still rebuilds release 1.2's database, and ECO 1 is a pair of patches and a
+script on that database. Both databases were built again from an empty folder on a new machine and signed
+off again with their recorded figures (run 018). Release 1.2's two recovery targets, standard-cell power at
+full load (`full_load_power`) and hold buffers (`hold_buffers`), are still open on both and listed in
+`signoff/pending`, because every tree that reached the hold-buffer target (run 011), and the BUFx8 root
+buffer that reached both (run 013), took utilization below the 52% that the frozen outline allows.
 
-    SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff (csu): open (listed in signoff/pending): full_load_power hold_buffers
-    SIGNOFF PASS csu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
-    make signoff (csu_eco1): open (listed in signoff/pending): full_load_power hold_buffers
-
-Every other own check passed on both databases. `make eco1-views` read back every hand-off view of the
-ECO database, and `signoff run signoff/csu_eco1.toml --release` passed on the same database (`SIGNOFF PASS csu_eco1: 31
-passed; not applicable: antenna, rebuilt, levels`, `lock`, `faults` and `record` included).
-
-| Figure | Release 1.2 (run 012 database) | Release 1.3 (run 015) |
-|---|---|---|
-| Cells added, removed, resized, moved (sign-off `frozen`) | | 54, 0, 0, 0 |
-| Nets rerouted (sign-off `frozen`) | | 174 |
-| Cells on the final database, utilization | 103,568, 52.2% | 103,622, 52.2% |
-| Setup at SS (clk), hold at FF, sign-off | +20.3 ps, +4.5 ps | +20.5 ps, +4.4 ps |
-| Hold at FF on the 62 new and touched endpoints, both modes | | +14.7 ps |
-| Standard-cell power at full load, TT | 25.429 mW | 25.430 mW |
-| Idle and partial power, and their share of full load | 2.769 mW (10.9%), 9.175 mW (36.1%) | 2.770 mW (10.9%), 9.176 mW (36.1%) |
-| SLVT share | 3.1% | 3.1% |
-| Clock-gated flops | 98.8% | 98.8% |
-| Hold buffers | 3,459 | 3,465 |
-| Scan chain lengths | 2,032 to 2,033 | 2,032 to 2,045 |
-| Workload power with the SRAMs (sign-off, estimate) | 48.87 mW | 48.87 mW |
-
-The release 1.2 column is run 012's database, signed off again in run 015 with the same figures. Release
-1.2 itself (commit 6a31d73) built the block from an empty build folder on the frozen outline, 259.20 x
-172.80 um (44,789.8 um²), with the recovery flow of commit 2066dae (runs/010 to runs/012). Against release
-1.1 (run 008), standard-cell power at full load fell 2.1%, to 25.429 mW, and the hold buffers from 6,024 to
-3,459, but release 1.2's targets are 24.69 mW and 3,000. `signoff/pending` lists both as open for both
-databases, with their cause: every tree that reached the hold-buffer target in runs/011, and the one change
-large enough for the power target (a BUFx8 root buffer), took utilization below the 52% that the frozen
-outline allows. Run 013 took that BUFx8 root to the final database: 23.766 mW and 2,976 hold buffers at
-51.7% utilization, so it is no release on this outline, and the utilization target governs. Release 1.1
-(commit 14ddba2, run 008's layout) is described in runs/009.
-
-| Figure | Release 1.1 (run 008) | Release 1.2 (run 012) |
-|---|---|---|
-| Standard-cell power at full load, TT | 25.987 mW | 25.429 mW |
-| of it: clock tree and gates, registers, logic | 6.707, 7.589, 11.692 mW | 6.669, 7.601, 11.160 mW |
-| Idle and partial power, share of full load | 11.5%, 36.4% | 10.9%, 36.1% |
-| Hold buffers: SRAM inputs, register D, scan SI, all | 2,317, 1,066, 2,635, 6,024 | 1,850, 871, 738, 3,459 |
-| Cells on the final database | 106,626 | 103,568 |
-| Standard-cell area without taps (sign-off's `cell_area_um2`), utilization | 15,418.4 um², 53.0% | 15,069.3 um², 52.2% |
-| SLVT share | 16.6% | 3.1% |
-| Setup at SS (clk), hold at FF, sign-off | +15.8 ps, +3.4 ps | +20.3 ps, +4.5 ps |
-| Workload power with the SRAMs (sign-off, estimate) | 49.41 mW | 48.87 mW |
-| Register arrival on `clk` at SS: mean, spread | 372.1, 73.4 ps | 368.5, 70.7 ps |
+The speed grade `csu_1100` runs the whole flow again on a copy of the sources with ECO 1's patches, with
+`clk` at 909 ps. Its bench copy passes at the grade's clocks. The release's flow left the cell-stream port
+clock gates 70 ps short (run 016), and the grade's tree stage now adds useful skew and the SLVT gate where
+an enable misses (run 017). Its fourth build was running when this was written (run 018), so no release
+1.4 has been made and the grade's sign-off, hand-off views and power are open.
 
 ## Targets
 
-Figures are from run 012 (`make signoff SIGNOFF_ARGS=--record` in a clean clone at 6a31d73, recorded in
-`runs/signoff.csv`), taken on release 1.2's final database after the timing ECO, unless the run column
-says otherwise. Run 015 signed the same database off again with the same figures. The rows marked
-release 1.2 and ECO 1 are the releases' own targets, which the locked limits don't carry. Run 008's
-figures are in runs/008 and runs/009.
+Release 1.3's figures are from run 015 where that run measured them, and otherwise from run 012, on whose
+database release 1.3 is built. Both runs are `make signoff SIGNOFF_ARGS=--record` in a clean clone (at
+77e5f72 and 6a31d73), recorded in `runs/signoff.csv`. The rows marked release 1.2 and ECO 1 are those
+releases' own targets, which the locked limits don't carry. The grade is measured with `clk` at 909 ps and
+`hclk` at 2,500 ps, and run 018 signed release 1.2's and ECO 1's databases off again with the same figures. Release 1.1's figures are in runs 008 and 009, and the comparisons of release 1.2 with
+releases 1.1 and 1.3 are in runs 012 and 015.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 | `csu_1100` |
 |---|---|---|---|
-| Sustained throughput | at least 1.8 cells per cycle | 2.00 | run 012, testbench `+test=workload` |
-| Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255 | run 012, testbench `+test=latency` |
-| Setup at SS, clk 1.0 GHz | no negative slack | +20.3 ps (extracted, sign-off) | run 012 |
-| Setup at SS, hclk 400 MHz | no negative slack | +755.2 ps (extracted, the flow's final report) | run 012 |
-| Hold at FF, both modes | no negative slack | +4.5 ps (extracted, sign-off) | run 012 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered | run 012 |
-| Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² | run 012 |
-| Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (the routed database holds 103,568 with the tree, repair and hold buffers, which the ceiling does not bind) | run 012 |
-| SLVT share | at most 32% of cells | 3.1% (final) | run 012 |
-| Utilization | 53% at the frozen outline, within 1 point | 52.2% (final) | run 012 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | run 012 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 012 |
-| Clock-gated flops | at least 90% | 98.8% (final) | run 012 |
-| Static IR drop | at most 2% per rail | 1.09% VDD, 1.24% VSS at 48.9 mW | run 012 |
-| Idle and partial power | at most 15% and 45% of full load | 10.9% and 36.1% (final database with extracted parasitics) | run 012 |
-| Scan shift | all eight chains shift | all eight chains pass on the final database | run 012 |
-| Operand isolation | no operand change on an empty lane | none in 19,072 empty lane-cycles of the partial run, final netlist | run 012 |
-| Global route overflow | none | 0 | run 012 |
-| DRC, LVS, detailed routing, antennas | clean | 0 router violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 012 |
-| Standard-cell power at full load (release 1.2) | at most 24.69 mW, 5% below run 008's 25.987 mW, same script | 25.429 mW: **open**, listed in `signoff/pending` | run 012 |
-| Hold buffers on the final database (release 1.2) | at most 3,000 | 3,459: **open**, listed in `signoff/pending` | run 012 |
-| Sign-off of the ECO database (ECO 1) | SIGNOFF PASS of `csu_eco1`, `--release` passing, every own check | SIGNOFF PASS and `--release` pass (31 passed); own checks as release 1.2, with the same two open | run 015 |
-| Release cells moved (ECO 1) | 0 | 0 (sign-off `cells_moved`) | run 015 |
-| Cells added (ECO 1) | at most 200 | 54 (20 flops, 28 logic cells, 6 hold buffers) | run 015 |
-| Setup at SS, clk (ECO 1) | within 5 ps of +20.3 ps | +20.5 ps (sign-off) | run 015 |
-| Hold at FF, both modes (ECO 1) | no negative slack, +5 ps on every new or touched endpoint | +4.4 ps worst (the release's AHB input path), +14.7 ps on the 62 new and touched endpoints | run 015 |
-| Scan (ECO 1) | all eight chains shift through the new flops, lengths within the release's spread plus the new flops | all eight pass, 2,032 to 2,045 flops | run 015 |
+| Sign-off (ECO 1, `csu_1100`) | SIGNOFF PASS, `--release` passing, every own check | SIGNOFF PASS and `--release` pass of `csu_eco1` (31 passed), own checks as release 1.2's with the same two open (run 015) | **open**: not run, the fourth build had not reached routing (run 018) |
+| Sustained throughput | at least 1.8 cells per cycle | 2.00, testbench `+test=workload` (run 015) | 2.00 at 909 ps, sign-off `bench` of the grade's bench copy (run 018) |
+| Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255, testbench `+test=latency` (run 015) | 36, 36, 43, 64, 290 cycles at 909 ps, sign-off `bench` (run 018) |
+| Setup at SS, clk | no negative slack at 1,000 ps, and at 909 ps for `csu_1100` | +20.5 ps, extracted, sign-off (run 015) | **open**: -35.3 ps at global route, 17 endpoints (run 017); the fourth build had not reached routing (run 018) |
+| Setup at SS, hclk 400 MHz | no negative slack | +755.2 ps, extracted, the flow's final report (run 012) | +665.0 ps at global route (run 017) |
+| Hold at FF, both modes | no negative slack | +4.4 ps, extracted, sign-off, on the release's AHB input path (run 015) | **open**: -3.8 ps at global route, before the ECO stage's hold repair (run 017) |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered (run 012) | not measured, no final database yet (run 018) |
+| Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² (run 015) | the release's outline by its floorplan script; `scripts/check_floorplan.tcl` passed on the grade's placement in CI, 0 of 21 checks failed (run 018); sign-off not run |
+| Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (run 012), 96,166 in ECO 1's patched synthesis (run 015). The routed database holds 103,622 with the tree, repair and hold buffers, which the ceiling does not bind (run 015) | 96,166 (run 016) |
+| SLVT share | at most 32% of cells | 3.1%, final (run 015) | 18.2% at global route, before the power recovery (run 017) |
+| Utilization | 53% at the frozen outline, within 1 point, and for `csu_1100` the cell area added over release 1.3, by kind | 52.2%, 15,080.0 um² of cells, final (run 015) | 52.2% at global route, the same as release 1.2's at that stage (run 017); the added area by kind needs the final database |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (run 012) | not run on the grade, whose RTL is ECO 1's patched copy |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (run 012) | not run on the grade |
+| Clock-gated flops | at least 90% | 98.8%, final (run 015) | not measured, no final database yet (run 018) |
+| Static IR drop | at most 2% per rail | 1.09% VDD, 1.24% VSS at 48.9 mW (run 012), 1.24% on the worst rail (run 015) | not measured, no final database yet (run 018) |
+| Idle and partial power | at most 15% and 45% of full load, for `csu_1100` of its own full load at 909 ps | 10.9% and 36.1%, final database with extracted parasitics (run 015) | 4.1% and 32.5% on the synthesized netlist at 909 ps (run 018); final database not yet |
+| Scan shift | all eight chains shift | all eight chains pass on the final database (run 015) | all eight chains shift on the grade's stitched placement in CI, 2,035 to 2,036 flops (run 018); final database not yet |
+| Operand isolation | no operand change on an empty lane | none in 19,072 empty lane-cycles of the partial run, final netlist (run 012), none on ECO 1's (run 015) | none, synthesized netlist at 909 ps (run 018); final netlist not yet |
+| Global route overflow | none | 0 (run 012) | 0 (run 017) |
+| DRC, LVS, detailed routing, antennas | clean | 0 router violations after the ECO stage, sign-off drc, lvs and routing pass (run 015). The kit has no antenna rules | not measured, no final database yet (run 018) |
+| Standard-cell power at full load (release 1.2) | at most 24.69 mW, 5% below run 008's 25.987 mW, same script | 25.430 mW, **open**, listed in `signoff/pending` (run 015) | not a target of the grade |
+| Hold buffers on the final database (release 1.2) | at most 3,000 | 3,465, **open**, listed in `signoff/pending` (run 015) | not a target of the grade |
+| Release cells moved (ECO 1) | 0 | 0, sign-off `cells_moved` (run 015) | not a target of the grade |
+| Cells added (ECO 1) | at most 200 | 54: 20 flops, 28 logic cells, 6 hold buffers (run 015) | not a target of the grade |
+| Setup at SS, clk (ECO 1) | within 5 ps of +20.3 ps | +20.5 ps, sign-off (run 015) | not a target of the grade |
+| Hold at FF on new and touched endpoints (ECO 1) | +5 ps on every new or touched endpoint, both modes | +14.7 ps on the 62 new and touched endpoints (run 015) | not a target of the grade |
+| Scan (ECO 1) | all eight chains shift through the new flops, lengths within the release's spread plus the new flops | all eight pass, 2,032 to 2,045 flops (run 015) | not a target of the grade |
+| Footprint (`csu_1100`) | ports, pins, pin order and outline unchanged against release 1.3 (sign-off `frozen`), every macro at the release's position and orientation (`scripts/check_floorplan.tcl`) | not a target of release 1.3 | every macro at the release's position and orientation on the grade's placement, 0 of 5 differ (CI, run 018); sign-off's `frozen` on the final database not run |
+| Standard-cell power at full load, TT, by group (`csu_1100`) | given beside release 1.3's, with the clock tree and gates, registers and logic apart | 25.430 mW (run 015). On release 1.2's database, 6.669 mW clock tree and gates, 7.601 mW registers, 11.160 mW logic (run 012) | 16.305 mW on the synthesized netlist without wire (run 018); final database not yet |
 
 ## Layout of the repository
 
@@ -114,10 +77,12 @@ figures are in runs/008 and runs/009.
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional and scan shift modes, and the grade's functional SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | functional ECOs on a released database (`eco1/`: patches, design description, ECO script, its checks and picture) |
+| `grade/` | speed grades (`csu_1100/`: settings, design description, bench patch, tree-stage scripts and first-run analysis) |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table and records |
 
@@ -127,27 +92,42 @@ figures are in runs/008 and runs/009.
 make ci
 ```
 
-It runs three parts side by side: `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`;
-synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line that
-matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl`; and ECO 1's patches applied to a copy, with `signoff run
-signoff/csu_eco1.toml --only lock,design,bench` on the patched copy. `.ci/run` installs what is missing and
-calls it. `.ci/run` on a clean clone of 74a7996, which records release 1.3, with an empty HOME took 9 minutes 19
-seconds on an otherwise idle machine (runs/015). On the release 1.2 records it took 7 minutes 33
-seconds (runs/012). Both are inside the 20 minutes that we aim at.
+It runs four parts side by side:
 
-`make place` builds the placed database, `make scan` stitches the chains, `make signoff` builds and judges
-release 1.2's final database and ECO 1's database side by side, `make eco1` builds the ECO, `make
-eco1-views` its hand-off views and `make eco1-picture` the picture of its cells, `make views` writes and reads back the hand-off views, `make picture` draws the
-picture above, `make input-hold` reports the inputs' hold requirement from the views, `make congestion`
-maps the global routes, and `make bumps` writes `signoff/power.toml` (the IR feed points) from the
-floorplan.
+- `signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants`
+- synthesis, the floorplan and global placement (which stop on an unconstrained endpoint, an SDC line that
+  matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
+  database and `scripts/check_floorplan.tcl`
+- ECO 1's patches applied to a copy, with `signoff run signoff/csu_eco1.toml --only lock,design,bench` on
+  the patched copy
+- `ci-1100`, the grade's `lock,design,bench` on its bench copy, `signoff run --early` on its placement, the
+  scan stitch and `scripts/scan_shift.sh` on the grade, and `scripts/check_floorplan.tcl` on the grade with
+  `MACRO_REFERENCE_ODB` set, which compares every macro's name, position and orientation with the release's
+  placement
+
+`.ci/run` installs what is missing and calls it. On a clean clone of the release 1.4 records with an empty
+HOME (0e096ab) it took 20 minutes 26 seconds while the grade's tree stage ran beside it (run 018). On the release 1.3 records (74a7996) it took 9 minutes 19 seconds on an otherwise idle
+machine (run 015), and on the release 1.2 records 7 minutes 33 seconds (run 012). We aim at 20 minutes.
+
+`make place` builds the placed database, `make scan` stitches the chains, and `make signoff` builds
+release 1.2's final database, ECO 1's and the grade's and signs them off side by side. `make eco1` builds
+the ECO, `make eco1-views` its hand-off views and `make eco1-picture` the picture of its cells. `make
+csu_1100` builds the grade's database, and `make csu_1100-views` writes and reads back its hand-off views
+and reports its idle, partial and full-load power. `make views` writes and reads back the hand-off views,
+`make picture` draws the picture above, `make input-hold` reports the inputs' hold requirement from the
+views, `make congestion` maps the global routes, and `make bumps` writes `signoff/power.toml` (the IR feed
+points) from the floorplan.
 
 ## Own checks
 
 Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when it cannot run. `make
-signoff` runs them after the sign-off command, on release 1.2's database and on ECO 1's. A miss that `signoff/pending` lists under the check's name is
-reported as open, and any other miss fails the target.
+signoff` runs them after the sign-off command on all three databases. The grade leaves out
+`full_load_power` and `hold_buffers`, which are release 1.2's recovery targets. A miss that
+`signoff/pending` lists under the check's name is reported as open, and any other miss fails the target.
+
+`scripts/power_report.sh` and `scripts/operand_isolation.sh` run the bench that `DESIGN_JSON` names with
+the clock period `BENCH_PERIOD_NS`, so the grade's checks run its bench copy with `clk` at 909 ps and `hclk`
+at 2,500 ps.
 
 | Script | Checks |
 |---|---|
@@ -158,7 +138,7 @@ reported as open, and any other miss fails the target.
 | `scripts/slvt_share.tcl` | share of SLVT cells |
 | `scripts/utilization.tcl` | utilization against 53% |
 | `scripts/operand_isolation.sh` | no multiplier operand change on an empty lane, partial-load run of the final netlist |
-| `scripts/check_floorplan.tcl` | the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers |
+| `scripts/check_floorplan.tcl` | the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers, and with `MACRO_REFERENCE_ODB` set, every macro's name, position and orientation against that database |
 | `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (`make views`) |
 | `scripts/full_load_power.sh` | standard-cell power at full load from the power report against release 1.2's 24.69 mW |
 | `scripts/hold_buffers.tcl` | hold buffers on the final database against release 1.2's 3,000, by the endpoint class that they serve, with the clock skew there |
@@ -177,16 +157,7 @@ reported as open, and any other miss fails the target.
 
 ## Known weaknesses
 
-- ECO 1: the bench cannot see when a cluster enters pass 1, so it accepts a switch of `sat_veto` at any
-  single point in close order. A cluster that closes within about 44 cycles of a `CTRL` write or of the
-  end of `hresetn` may use either setting. The veto shows only on purpose-built saturated clusters, and the
-  mutant that reads the bit from side-table slot 0 is caught by the `fabric_reset` run alone.
-- ECO 1: with a `CTRL` write in the first `hclk` cycle after `hresetn`, the specification does not say
-  whether the reset values reach the core on their own first. The bench accepts either.
-- ECO 1: the own power checks run the released bench's workload, in which `sat_veto` stays 0. Sign-off's
-  `power` runs the patched bench.
-
-- The design is about twice the first estimate of 52,000 cells (runs/001). The split decision's one-stage
+- The design is about twice the first estimate of 52,000 cells (run 001). The split decision's one-stage
   map comparisons, the pass-1 bins with their snapshot and the cell store's queues in flip-flops drive it.
   The plan now takes the frozen RTL's 97,000 as the planned size.
 - One mutant of the sign-off draw survives. It clocks the split's decision-queue entry 0 on the falling
@@ -204,12 +175,12 @@ reported as open, and any other miss fails the target.
   carry-save outputs) rest on 20,000 random cycles.
 - 3,459 hold buffers remain (run 012), against release 1.2's target of 3,000. 1,850 of them sit on 587
   SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
-  that took fewer took utilization below 52% (runs/011).
+  that took fewer took utilization below 52% (run 011).
 - Standard cells draw 25.429 mW at full load (run 012), against release 1.2's target of 24.69 mW. The
   clock tree, 6.67 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
-  above the sink clusters, because the BUFx8 root took utilization to 51.7% (runs/011). The ECO's LVT to
+  above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO's LVT to
   RVT step for power ended 0.3 ps under its 20 ps setup floor and was undone whole, so only the SLVT to LVT
-  swaps stand; a revert limited to the paths under the floor was not tried.
+  swaps stand. A revert limited to the paths under the floor was not tried.
 - The ECO ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
   which is fewer than it places (2,677). `scripts/hold_buffers.tcl` counts the instances.
@@ -223,5 +194,22 @@ reported as open, and any other miss fails the target.
   the fast model.
 - The AHB inputs must hold their value for 83.5 ps after the `hclk` edge at the pin at FF (123.1 ps at
   SS; run 012, `make input-hold` and sign-off), against a budget that assumes no arrival before the mean
-  clock arrival. The top must check its
-  earliest AHB arrivals against these figures (integration notes, Ports and budgets).
+  clock arrival. The top must check its earliest AHB arrivals against these figures (integration notes,
+  Ports and budgets).
+- ECO 1: the bench cannot see when a cluster enters pass 1, so it accepts a switch of `sat_veto` at any
+  single point in close order. A cluster that closes within about 44 cycles of a `CTRL` write or of the
+  end of `hresetn` may use either setting. The veto shows only on purpose-built saturated clusters, and the
+  mutant that reads the bit from side-table slot 0 is caught by the `fabric_reset` run alone.
+- ECO 1: with a `CTRL` write in the first `hclk` cycle after `hresetn`, the specification does not say
+  whether the reset values reach the core on their own first. The bench accepts either.
+- ECO 1: the own power checks run the released bench's workload, in which `sat_veto` stays 0. Sign-off's
+  `power` runs the patched bench.
+- The grade: the bench's clock runs at 910 ps when asked for 909 ps, because the half period of 454.5 ps
+  rounds to 455 ps at the bench's 1 ps precision. Sign-off's bench check allows 1%, but the grade's power
+  is measured about 0.1% low.
+- The grade: ECO 1's twelve fault patches name ECO 1's copy, so the grade's configuration lists no
+  `[[fault]]`. Its RTL is the same copy, which `csu_eco1` checks.
+- The grade: useful skew is given pin by pin in `grade/csu_1100/settings.mk`, from the release's tree. A
+  change that moves the tree needs the list read again (runs 016 and 017).
+- `make signoff` runs out of memory with three sign-off runs and their own checks at once on 48 GB, so it
+  signs off two at a time (run 018).
