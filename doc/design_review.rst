@@ -303,7 +303,7 @@ and release 1.3's figures.
        release's power recovery then returns every cell with slack to a slower flavour. Sizing, buffering
        and useful skew come after, inside the 770 um², hold buffers included.
      - utilization and added cell area by kind at placement, global route and on the final database
-     - open: 52.2% and 18.2% SLVT at global route (run 017), final database not yet built
+     - open: 52.2% and 17.8% SLVT at global route (run 018), final database not yet built
    * - S2
      - The released bench derives ``hclk`` as 2.5 ``clk`` periods, and sign-off runs it at the first
        clock's period. At 909 ps ``hclk`` would run at 2,273 ps, faster than its SDC, so the bench's clock
@@ -330,4 +330,4 @@ and release 1.3's figures.
      - The window was read on release 1.3's tree in the first run, and every useful-skew move keeps the
        port registers inside it.
      - first run (run 016), sign-off's ``clocks`` of ``csu_1100``
-     - open: read on release 1.3's tree, 0 of 334 outside (run 016); sign-off's ``clocks`` not yet run
+     - open: 0 of 334 outside on release 1.3's tree (run 016), 1 at +46.4 ps on the grade's global-route database (run 018); sign-off's ``clocks`` not yet run

@@ -53,9 +53,51 @@ The own checks on ECO 1's database printed the figures of run 015:
 The grade
 ---------
 
-The grade's fourth build started from the tree stage with the fix of runs/017. It had not reached detailed
-routing when this record was written, so the grade is not signed off, and no hand-off view or power figure
-of the grade exists yet. Its bench copy passed at ``clk`` 909 ps and ``hclk`` 2,500 ps
+The grade's fourth build (0e096ab's files with the fix of runs/017, which ec268bb carries) started from the
+tree stage. It was in detailed routing when this record was written, so the grade is not signed off, and no
+hand-off view or power figure of the grade exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup clk, SS (ps)
+     - Failing
+     - Hold clk, FF (ps)
+     - Utilization
+     - SLVT
+   * - tree (run 017's second build)
+     - -41.7
+     - 47
+     - -28.3
+     - 52.1%
+     - 17.7%
+   * - tree, fourth build
+     - -21.2
+     - 36
+     - -28.3
+     - 52.1%
+     - 17.3%
+   * - global route (run 017's second build)
+     - -35.3
+     - 17
+     - -3.8
+     - 52.2%
+     - 18.2%
+   * - global route, fourth build
+     - -21.0
+     - 4
+     - -5.2
+     - 52.2%
+     - 17.8%
+
+The skew step placed every pin, with both lanes' ``out_valid`` flops now at +4.5 and -13.3 ps, and global
+route overflow was 0 with 759 cells added. On the global-route database with placement estimates
+(``grade/csu_1100/first_run.tcl``), one endpoint failed, the ``g_port[1]`` gate's enable at -15.0 ps, and one
+cell-stream port register sat at +46.4 ps, 1 ps outside the 45.45 ps window. The accumulate paths of the
+moment lanes no longer fail. Both remaining items are in the port class. The flow's ECO stage after
+detailed routing swaps flavours along failing paths on extracted parasitics, and the release gained 9.5 ps
+from global route to extraction (run 012). Its bench copy passed at ``clk`` 909 ps and ``hclk`` 2,500 ps
 (``signoff run signoff/csu_1100.toml --only lock,design,bench``: lock 3 of 3, design 14 of 14, bench 16 of
 16, 141 s), and the own power and isolation scripts passed with the grade's bench on its synthesized
 netlist (load 16.305 mW, partial 32.5%, idle 4.1%, no operand change).

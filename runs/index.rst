@@ -189,10 +189,10 @@ area without fill, taps or macros.
      - not measured
      - :doc:`017-grade-tree-skew`
    * - 018
-     - release 1.2 and ECO 1 rebuilt and signed off again; the grade's fourth build started
-     - +20.3 / +755.2 (release), +20.5 (ECO 1, sign-off)
-     - 0
-     - +4.4 (ECO 1, sign-off)
+     - release 1.2 and ECO 1 rebuilt and signed off again; the grade's fourth build to global route
+     - +20.3 / +755.2 (release), +20.5 (ECO 1, sign-off); -21.0 / +665.0 (grade, global route)
+     - 0; -22.9 (grade)
+     - +4.4 (ECO 1, sign-off); -5.2 (grade, global route)
      - 0
      - 0 (router and deck)
      - 103,622 (ECO 1)

@@ -26,7 +26,7 @@ buffer that reached both (run 013), took utilization below the 52% that the froz
 The speed grade `csu_1100` runs the whole flow again on a copy of the sources with ECO 1's patches, with
 `clk` at 909 ps. Its bench copy passes at the grade's clocks. The release's flow left the cell-stream port
 clock gates 70 ps short (run 016), and the grade's tree stage now adds useful skew and the SLVT gate where
-an enable misses (run 017). Its fourth build was running when this was written (run 018), so no release
+an enable misses (run 017). Its fourth build reached global route at -21.0 ps and was in detailed routing when this was written (run 018), so no release
 1.4 has been made and the grade's sign-off, hand-off views and power are open.
 
 ## Targets
@@ -40,17 +40,17 @@ releases 1.1 and 1.3 are in runs 012 and 015.
 
 | Target | Specification | Release 1.3 | `csu_1100` |
 |---|---|---|---|
-| Sign-off (ECO 1, `csu_1100`) | SIGNOFF PASS, `--release` passing, every own check | SIGNOFF PASS and `--release` pass of `csu_eco1` (31 passed), own checks as release 1.2's with the same two open (run 015) | **open**: not run, the fourth build had not reached routing (run 018) |
+| Sign-off (ECO 1, `csu_1100`) | SIGNOFF PASS, `--release` passing, every own check | SIGNOFF PASS and `--release` pass of `csu_eco1` (31 passed), own checks as release 1.2's with the same two open (run 015) | **open**: not run, the fourth build was in detailed routing (run 018) |
 | Sustained throughput | at least 1.8 cells per cycle | 2.00, testbench `+test=workload` (run 015) | 2.00 at 909 ps, sign-off `bench` of the grade's bench copy (run 018) |
 | Latency of a lone n-cell cluster | within 2n + 48 cycles | 36, 36, 43, 64, 290 for n = 1, 2, 8, 30, 255, testbench `+test=latency` (run 015) | 36, 36, 43, 64, 290 cycles at 909 ps, sign-off `bench` (run 018) |
-| Setup at SS, clk | no negative slack at 1,000 ps, and at 909 ps for `csu_1100` | +20.5 ps, extracted, sign-off (run 015) | **open**: -35.3 ps at global route, 17 endpoints (run 017); the fourth build had not reached routing (run 018) |
-| Setup at SS, hclk 400 MHz | no negative slack | +755.2 ps, extracted, the flow's final report (run 012) | +665.0 ps at global route (run 017) |
-| Hold at FF, both modes | no negative slack | +4.4 ps, extracted, sign-off, on the release's AHB input path (run 015) | **open**: -3.8 ps at global route, before the ECO stage's hold repair (run 017) |
+| Setup at SS, clk | no negative slack at 1,000 ps, and at 909 ps for `csu_1100` | +20.5 ps, extracted, sign-off (run 015) | **open**: -21.0 ps at global route, 4 endpoints (run 018); not yet routed |
+| Setup at SS, hclk 400 MHz | no negative slack | +755.2 ps, extracted, the flow's final report (run 012) | +665.0 ps at global route (run 018) |
+| Hold at FF, both modes | no negative slack | +4.4 ps, extracted, sign-off, on the release's AHB input path (run 015) | **open**: -5.2 ps at global route, before the ECO stage's hold repair (run 018) |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 0 violations, every port buffered (run 012) | not measured, no final database yet (run 018) |
 | Die area (frozen outline) | 44,789.0 to 44,790.5 um² | 44,789.8 um² (run 015) | the release's outline by its floorplan script; `scripts/check_floorplan.tcl` passed on the grade's placement in CI, 0 of 21 checks failed (run 018); sign-off not run |
 | Cells, synthesized netlist | at most 104,000 (specification's ceiling, sign-off's `synth_cells`) | 96,663 (run 012), 96,166 in ECO 1's patched synthesis (run 015). The routed database holds 103,622 with the tree, repair and hold buffers, which the ceiling does not bind (run 015) | 96,166 (run 016) |
-| SLVT share | at most 32% of cells | 3.1%, final (run 015) | 18.2% at global route, before the power recovery (run 017) |
-| Utilization | 53% at the frozen outline, within 1 point, and for `csu_1100` the cell area added over release 1.3, by kind | 52.2%, 15,080.0 um² of cells, final (run 015) | 52.2% at global route, the same as release 1.2's at that stage (run 017); the added area by kind needs the final database |
+| SLVT share | at most 32% of cells | 3.1%, final (run 015) | 17.8% at global route, before the power recovery (run 018) |
+| Utilization | 53% at the frozen outline, within 1 point, and for `csu_1100` the cell area added over release 1.3, by kind | 52.2%, 15,080.0 um² of cells, final (run 015) | 52.2% at global route, the same as release 1.2's at that stage (run 018); the added area by kind needs the final database |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (run 012) | not run on the grade, whose RTL is ECO 1's patched copy |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (run 012) | not run on the grade |
 | Clock-gated flops | at least 90% | 98.8%, final (run 015) | not measured, no final database yet (run 018) |
@@ -58,7 +58,7 @@ releases 1.1 and 1.3 are in runs 012 and 015.
 | Idle and partial power | at most 15% and 45% of full load, for `csu_1100` of its own full load at 909 ps | 10.9% and 36.1%, final database with extracted parasitics (run 015) | 4.1% and 32.5% on the synthesized netlist at 909 ps (run 018); final database not yet |
 | Scan shift | all eight chains shift | all eight chains pass on the final database (run 015) | all eight chains shift on the grade's stitched placement in CI, 2,035 to 2,036 flops (run 018); final database not yet |
 | Operand isolation | no operand change on an empty lane | none in 19,072 empty lane-cycles of the partial run, final netlist (run 012), none on ECO 1's (run 015) | none, synthesized netlist at 909 ps (run 018); final netlist not yet |
-| Global route overflow | none | 0 (run 012) | 0 (run 017) |
+| Global route overflow | none | 0 (run 012) | 0 (run 018) |
 | DRC, LVS, detailed routing, antennas | clean | 0 router violations after the ECO stage, sign-off drc, lvs and routing pass (run 015). The kit has no antenna rules | not measured, no final database yet (run 018) |
 | Standard-cell power at full load (release 1.2) | at most 24.69 mW, 5% below run 008's 25.987 mW, same script | 25.430 mW, **open**, listed in `signoff/pending` (run 015) | not a target of the grade |
 | Hold buffers on the final database (release 1.2) | at most 3,000 | 3,465, **open**, listed in `signoff/pending` (run 015) | not a target of the grade |
