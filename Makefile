@@ -32,7 +32,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-GRADE_PHONY = csu_1100-first-run csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
+GRADE_PHONY = csu_1100-area csu_1100-picture csu_1100-first-run csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
 .PHONY: $(GRADE_PHONY) all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
 all: place
 
@@ -112,9 +112,10 @@ place: $(BUILD_DIR)/3_place.odb
 
 # LAYOUT PICTURE
 # The GUI draws without a display on Qt's offscreen platform.
+PICTURE_PNG ?= doc/layout.png
 picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$< $(OPENROAD) scripts/layout_picture.tcl
-	convert $(REPORTS)/layout.png -resize 600x -colors 64 doc/layout.png
+	convert $(REPORTS)/layout.png -resize 600x -colors 64 $(PICTURE_PNG)
 
 # SCAN CHAINS
 # Eight chains are stitched by placement, ahead of the clock tree.
@@ -196,7 +197,10 @@ eco: $(BUILD_DIR)/5_eco.odb
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
+ifeq ($(GRADE),csu_1100)
+include grade/csu_1100/eco.mk
+endif
+FINAL_INPUT ?= $(BUILD_DIR)/5_eco.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -373,6 +377,17 @@ csu_1100: csu_1100-src
 # The hand-off views, read back, and the idle, partial and full-load power at the grade's clocks
 csu_1100-views: csu_1100
 	$(GRADE_MAKE) views power-views POWER_SETTINGS=signoff/power_1100.toml
+
+# The grade's routed layout, drawn as the release's
+csu_1100-picture: csu_1100
+	$(GRADE_MAKE) picture PICTURE_PNG=doc/csu_1100_layout.png
+
+# Utilization and cell area by kind against release 1.3 at placement, global route and final
+csu_1100-area: csu_1100 eco1
+	AREA_STAGES="placement $(RELEASE_DIR)/3_place.odb $(GRADE_DIR)/3_place.odb \
+	  global-route $(RELEASE_DIR)/5_grt.odb $(GRADE_DIR)/5_grt.odb final $(ECO1_DIR)/final.odb $(GRADE_DIR)/final.odb" \
+	  $(OPENROAD) scripts/area_by_kind.tcl 2>&1 | tee $(GRADE_DIR)/reports/area_by_kind.rpt
+	grep -q "^AREA final" $(GRADE_DIR)/reports/area_by_kind.rpt
 
 # Release 1.3's final database timed with the grade's SDC, by path class (doc/plan.rst, "Speed grade")
 csu_1100-first-run: eco1

@@ -899,6 +899,35 @@ tree, one buffer at a time. The new nets are marked as clock nets and held with 
 resizer otherwise removes such buffers as redundant. The hold of the moved flops is repaired with the rest.
 The arrivals are those of the release's tree at SS (runs 016 and 017).
 
+ECO stage
+~~~~~~~~~
+
+After the release's ECO stage, the grade runs one of its own on the routed database
+(``grade/csu_1100/eco.tcl``), ahead of the final stage.
+
+- Sign-off times each corner in a session of its own, so the SDC's ``at_mean_arrival`` takes the register
+  clock pin nearest that corner's mean. The flow loads both corners and reads the SDC before the
+  parasitics, and on the grade's tree it took a pin 20 ps earlier at SS than sign-off's. The input ports
+  then read 20 ps better than sign-off read them (run 019). The ECO reads the SDC once the parasitics are
+  in, with the pin nearest the slow corner's mean, and its worst setup before any edit equals sign-off's
+  to 0.1 ps. At FF that pin arrives 0.9 ps before the fast corner's own, so the ECO's input hold is 0.9 ps
+  pessimistic.
+- Setup is repaired by threshold, size and pin swaps to 8 ps. The resizer's buffering builds its trees from
+  global routes, which a routed database no longer matches (RSZ-0074), so it is left out.
+- A port clock gate whose enable still misses 3 ps gets a smaller skew buffer, and then one SLVT clock
+  buffer in front of its CLK pin.
+- Registers whose clock edge is slower than 60 ps at SS get an SLVT clock buffer each. Those are the
+  flops that the tree stage moved up the tree, 100 to 150 um from their new driver.
+- Hold is repaired to 5 ps. The cell-stream port registers behind the gates need about 57 ps at FF on a
+  path with some 30 ps between setup at SS and hold at FF, where the resizer's buffer costs too much at
+  SS (RSZ-0064). Each gets up to three SLVT buffers at its D pin, never one that takes setup below 3 ps,
+  since SLVT buffers give the most delay at FF for their delay at SS.
+- The skew buffers of the tree stage were held before their supply pins were connected, which
+  ``global_connect`` then skipped. The ECO connects them first.
+
+Changed cells are legalized with the rest locked, their nets are routed again, and threshold swaps on
+the extracted parasitics take back what the new wires move.
+
 Own targets
 ~~~~~~~~~~~
 

@@ -120,31 +120,8 @@ points) from the floorplan.
 
 ## Own checks
 
-Each prints one line, `NAME value limit PASS|FAIL`, exits 1 on a miss and 2 when it cannot run. `make
-signoff` runs them after the sign-off command on all three databases. The grade leaves out
-`full_load_power` and `hold_buffers`, which are release 1.2's recovery targets. A miss that
-`signoff/pending` lists under the check's name is reported as open, and any other miss fails the target.
-
-`scripts/power_report.sh` and `scripts/operand_isolation.sh` run the bench that `DESIGN_JSON` names with
-the clock period `BENCH_PERIOD_NS`, so the grade's checks run its bench copy with `clk` at 909 ps and `hclk`
-at 2,500 ps.
-
-| Script | Checks |
-|---|---|
-| `scripts/scan_shift.sh` | a pattern through all eight chains of the final netlist |
-| `scripts/reset_xcheck.sh` | no unknown control output after reset, four-state (Icarus) on the netlist |
-| `scripts/power_report.sh` | idle, partial and full-load power at TT with the extracted parasitics, by group, and the idle and partial ratios |
-| `scripts/gating_share.tcl` | share of flops behind a clock gate |
-| `scripts/slvt_share.tcl` | share of SLVT cells |
-| `scripts/utilization.tcl` | utilization against 53% |
-| `scripts/operand_isolation.sh` | no multiplier operand change on an empty lane, partial-load run of the final netlist |
-| `scripts/check_floorplan.tcl` | the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers, and with `MACRO_REFERENCE_ODB` set, every macro's name, position and orientation against that database |
-| `scripts/check_views.tcl` | each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (`make views`) |
-| `scripts/full_load_power.sh` | standard-cell power at full load from the power report against release 1.2's 24.69 mW |
-| `scripts/hold_buffers.tcl` | hold buffers on the final database against release 1.2's 3,000, by the endpoint class that they serve, with the clock skew there |
-| `eco/eco1/compare_registers.sh` | only the listed new registers differ between release 1.2's synthesis and the patched copy's, ahead of the ECO stage |
-| `eco/eco1/report.tcl` | hold of 5 ps or more at FF on every new and touched endpoint of ECO 1, one mode a session; clock arrival of the old sinks on the touched leaf nets; the ECO's chain report, traced from each `scan_out` |
-| `scripts/input_hold.tcl` | the inputs' hold requirement after the clock edge at the pin, from the delivered views, one corner a session (`make input-hold`; a report for the integration notes, no limit) |
+The project's own checks and reports, each with its limit, are listed in `doc/checks.rst`. `make signoff`
+runs them beside the sign-off command on every database.
 
 ## Tools
 
@@ -157,59 +134,4 @@ at 2,500 ps.
 
 ## Known weaknesses
 
-- The design is about twice the first estimate of 52,000 cells (run 001). The split decision's one-stage
-  map comparisons, the pass-1 bins with their snapshot and the cell store's queues in flip-flops drive it.
-  The plan now takes the frozen RTL's 97,000 as the planned size.
-- One mutant of the sign-off draw survives. It clocks the split's decision-queue entry 0 on the falling
-  edge, which changes nothing in a cycle-based simulation since its inputs hold for the whole cycle. The
-  one-block leak of bank 2 (row 53) that survived in release 1.0 is caught by the `full_buffer` run since
-  release 1.1, because `cell_ready` then falls one edge before the buffer term of the interface
-  specification says.
-- The testbench sees the ports only, so it cannot tell in which bank a block lands. The bank write-queue
-  case rests on the cell store's assertion that no queue overflows. The exact fall of `cell_ready` in the
-  `full_buffer` run rests on the specification's statement that the banks stay balanced in that setting.
-  It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
-- The bench now has twelve runs, the most that sign-off allows, so a further case must extend a run.
-- The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
-- The `rtl` check proves all but 9 of 50,206 compare points. Those 9 (carry bits of the pass-2 lanes'
-  carry-save outputs) rest on 20,000 random cycles.
-- 3,459 hold buffers remain (run 012), against release 1.2's target of 3,000. 1,850 of them sit on 587
-  SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
-  that took fewer took utilization below 52% (run 011).
-- Standard cells draw 25.429 mW at full load (run 012), against release 1.2's target of 24.69 mW. The
-  clock tree, 6.67 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
-  above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO's LVT to
-  RVT step for power ended 0.3 ps under its 20 ps setup floor and was undone whole, so only the SLVT to LVT
-  swaps stand. A revert limited to the paths under the floor was not tried.
-- The ECO ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
-- The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
-  which is fewer than it places (2,677). `scripts/hold_buffers.tcl` counts the instances.
-- The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
-  there, so the chains are repaired too. In shift mode the core tree's extra 150 ps made the three
-  fabric-to-core D pins of the configuration handshake miss hold by up to 180 ps, and their hold is cut in
-  the shift SDC because no D pin is captured while `scan_en` is high. OpenROAD's multi-mode timing could
-  not be used to repair both modes in one session, because the shift SDC's port delays collide with the
-  functional ones.
-- The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
-  the fast model.
-- The AHB inputs must hold their value for 83.5 ps after the `hclk` edge at the pin at FF (123.1 ps at
-  SS; run 012, `make input-hold` and sign-off), against a budget that assumes no arrival before the mean
-  clock arrival. The top must check its earliest AHB arrivals against these figures (integration notes,
-  Ports and budgets).
-- ECO 1: the bench cannot see when a cluster enters pass 1, so it accepts a switch of `sat_veto` at any
-  single point in close order. A cluster that closes within about 44 cycles of a `CTRL` write or of the
-  end of `hresetn` may use either setting. The veto shows only on purpose-built saturated clusters, and the
-  mutant that reads the bit from side-table slot 0 is caught by the `fabric_reset` run alone.
-- ECO 1: with a `CTRL` write in the first `hclk` cycle after `hresetn`, the specification does not say
-  whether the reset values reach the core on their own first. The bench accepts either.
-- ECO 1: the own power checks run the released bench's workload, in which `sat_veto` stays 0. Sign-off's
-  `power` runs the patched bench.
-- The grade: the bench's clock runs at 910 ps when asked for 909 ps, because the half period of 454.5 ps
-  rounds to 455 ps at the bench's 1 ps precision. Sign-off's bench check allows 1%, but the grade's power
-  is measured about 0.1% low.
-- The grade: ECO 1's twelve fault patches name ECO 1's copy, so the grade's configuration lists no
-  `[[fault]]`. Its RTL is the same copy, which `csu_eco1` checks.
-- The grade: useful skew is given pin by pin in `grade/csu_1100/settings.mk`, from the release's tree. A
-  change that moves the tree needs the list read again (runs 016 and 017).
-- `make signoff` runs out of memory with three sign-off runs and their own checks at once on 48 GB, so it
-  signs off two at a time (run 018).
+They are listed in `doc/weaknesses.rst`.
