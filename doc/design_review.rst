@@ -303,7 +303,7 @@ and release 1.3's figures.
        release's power recovery then returns every cell with slack to a slower flavour. Sizing, buffering
        and useful skew come after, inside the 770 um², hold buffers included.
      - utilization and added cell area by kind at placement, global route and on the final database
-     - open: 52.2% and 17.8% SLVT at global route (run 018), final database not yet built
+     - closed: 52.2% on the final database, +8.5 um² over release 1.3 by kind, SLVT 7.2% (run 019)
    * - S2
      - The released bench derives ``hclk`` as 2.5 ``clk`` periods, and sign-off runs it at the first
        clock's period. At 909 ps ``hclk`` would run at 2,273 ps, faster than its SDC, so the bench's clock
@@ -313,7 +313,7 @@ and release 1.3's figures.
        (``grade/csu_1100/tb_hclk.patch``), applied after ECO 1's. ``tb/`` stays as released.
      - every bench run at ``clk`` 909 ps and ``hclk`` 2,500 ps, sign-off's ``design``, ``bench`` and
        ``power`` of ``csu_1100``, the own power and isolation scripts at the grade's clocks
-     - open: bench runs pass at the grade's clocks (run 018), sign-off's ``power`` not yet run
+     - closed: sign-off's ``design``, ``bench`` and ``power`` of ``csu_1100`` pass, own power and isolation pass at the grade's clocks (run 019)
    * - S3
      - The workload power behind the IR estimate is nearer 55 to 60 mW than the plan's 54 mW, since the
        macros' Liberty energy is charged on every edge and the grade adds cells.
@@ -322,7 +322,7 @@ and release 1.3's figures.
        marked as estimates in ``signoff/power_1100.toml``, and the drop is taken from the grade's own
        database.
      - sign-off's ``ir`` of ``csu_1100``
-     - open: needs the grade's final database
+     - closed: sign-off's ``ir`` of ``csu_1100`` passes with the scaled estimates (run 019)
    * - S4
      - The ``clocks`` item's window for registers on port paths narrows from 50 to 45.45 ps, the larger
        of 5% of the period and 30 ps.
@@ -330,4 +330,4 @@ and release 1.3's figures.
      - The window was read on release 1.3's tree in the first run, and every useful-skew move keeps the
        port registers inside it.
      - first run (run 016), sign-off's ``clocks`` of ``csu_1100``
-     - open: 0 of 334 outside on release 1.3's tree (run 016), 1 at +46.4 ps on the grade's global-route database (run 018); sign-off's ``clocks`` not yet run
+     - closed: sign-off's ``clocks`` of ``csu_1100`` passes, 16 of 16 items, after the ECO stage's clock buffers at the moved flops (run 019)

@@ -57,3 +57,16 @@ Known weaknesses
   change that moves the tree needs the list read again (runs 016 and 017).
 - ``make signoff`` runs out of memory with three sign-off runs and their own checks at once on 48 GB, so it
   signs off two at a time (run 018).
+- The grade: the flow's stages load both corners and read the SDC before the parasitics, so the SDC's
+  ``at_mean_arrival`` takes one reference pin for both corners, where sign-off takes one a corner. On the
+  grade's tree that read the input ports 20 ps better at SS than sign-off did (run 019). Only the grade's
+  ECO stage times with sign-off's pin, and the figures that the earlier stages and the final report print
+  for port paths are off by that much.
+- The grade: the tree stage holds its skew buffers before their supply pins are connected, and the
+  grade's ECO stage connects them. A database taken from the tree stage to global route has them open.
+- The grade's ECO stage takes the release ECO's procedures out of ``flow/eco.tcl`` by pattern, so that
+  the release's script stays as released. A change of a procedure's layout there stops the grade's stage.
+- ``make signoff`` builds release 1.2 and the grade side by side, and their detailed routes take about
+  20 GB each. With other work beside it the first run from an empty folder ran out of memory (run 019).
+- The grade's enables and port registers end with little margin: the ``g_port[1]`` enable misses by
+  19.7 ps, and hold at FF is +2.9 ps on the port registers (run 019).

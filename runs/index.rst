@@ -198,3 +198,13 @@ area without fill, taps or macros.
      - 103,622 (ECO 1)
      - 15,080 (ECO 1)
      - :doc:`018-rebuild-and-grade-build`
+   * - 019
+     - the grade routed, its ECO stage and sign-off (SIGNOFF OPEN, setup open)
+     - -19.7 / +598.9 (grade, sign-off)
+     - -37.0
+     - +2.9
+     - 0
+     - 0 (router and deck)
+     - 103,453
+     - 15,257
+     - :doc:`019-grade-eco-and-signoff`

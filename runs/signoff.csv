@@ -26,6 +26,33 @@ csu,setup_slack_ns,0.02032
 csu,synth_cells,96663
 csu,timed_endpoints,67597
 csu,wire_length_um,725881
+csu_1100,bench_cells_per_cycle,2
+csu_1100,bench_idle_end_ns,3850.2
+csu_1100,bench_idle_start_ns,210.3
+csu_1100,bench_latency_cycles_1,36
+csu_1100,bench_latency_cycles_2,36
+csu_1100,bench_latency_cycles_255,290
+csu_1100,bench_latency_cycles_30,64
+csu_1100,bench_latency_cycles_8,43
+csu_1100,bench_load_end_ns,11858.2
+csu_1100,bench_load_start_ns,102.8
+csu_1100,bench_partial_cells_per_cycle,0.499
+csu_1100,bench_partial_end_ns,11503.3
+csu_1100,bench_partial_start_ns,102.8
+csu_1100,bench_ready_after_core_reset,7
+csu_1100,cell_area_um2,15088.6
+csu_1100,core_area_um2,42942.2
+csu_1100,die_area_um2,44789.8
+csu_1100,excepted_endpoints,347
+csu_1100,exceptions,11
+csu_1100,hold_slack_ns,0.002925
+csu_1100,max_delays_ns,1.8635
+csu_1100,period_ns,0.909
+csu_1100,power_mw,53.8161
+csu_1100,setup_slack_ns,-0.019711
+csu_1100,synth_cells,96166
+csu_1100,timed_endpoints,67677
+csu_1100,wire_length_um,722775
 csu_eco1,bench_cells_per_cycle,2
 csu_eco1,bench_idle_end_ns,4217
 csu_eco1,bench_idle_start_ns,217.9
