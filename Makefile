@@ -1,11 +1,7 @@
 include flow/config.mk
 include flow/layout.mk
 
-# The speed grade's second make reads its own settings over the release's.
 DESIGN_JSON = design.json
-ifeq ($(GRADE),csu_1100)
-include grade/csu_1100/settings.mk
-endif
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -32,8 +28,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-GRADE_PHONY = csu_1100-area csu_1100-picture csu_1100-first-run csu_1100-bumps csu_1100-src csu_1100 csu_1100-views power-views signoff-builds signoff-1100 ci-1100 ci-1100-floorplan
-.PHONY: $(GRADE_PHONY) all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views input-hold eco1-src eco1-synth eco1 eco1-picture eco1-views signoff signoff-release signoff-eco1 signoff-checks ci ci-checks ci-layout ci-eco1 clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views power-views input-hold signoff signoff-checks ci ci-checks ci-layout clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -141,15 +136,12 @@ bumps: $(BUILD_DIR)/2_floorplan.odb
 CTS_INPUT = $(if $(SCAN_ODB),$(SCAN_ODB),$(BUILD_DIR)/3_place.odb)
 BACK_END_INPUTS = flow/report.tcl $(COMMON_INPUTS)
 
-# The grade's tree stage runs the release's and then its own steps, which CTS_SCRIPT names.
-CTS_SCRIPT ?= flow/cts.tcl
-
-$(STAMPS)/cts.inputs: $(CTS_INPUT) flow/cts.tcl $(CTS_SCRIPT) $(GRADE_INPUTS) $(BACK_END_INPUTS) FORCE
+$(STAMPS)/cts.inputs: $(CTS_INPUT) flow/cts.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/4_cts.odb,$(REPAIR_STAMP) $(CTS_INPUT))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
-	CTS_INPUT=$(CTS_INPUT) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts.log
+	CTS_INPUT=$(CTS_INPUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 	$(finish)
 
 cts: $(BUILD_DIR)/4_cts.odb
@@ -197,10 +189,7 @@ eco: $(BUILD_DIR)/5_eco.odb
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-ifeq ($(GRADE),csu_1100)
-include grade/csu_1100/eco.mk
-endif
-FINAL_INPUT ?= $(BUILD_DIR)/5_eco.odb
+FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -255,156 +244,6 @@ input-hold: $(VIEWS)/$(TOP)_slow.lib
 	done
 	grep -h '^INPUT_HOLD' $(LOGS)/7_input_hold_slow.log $(LOGS)/7_input_hold_fast.log > $(REPORTS)/7_input_hold.rpt
 
-# ECO 1
-# The saturation veto (doc/plan.rst, "ECO 1") is a functional ECO on release 1.2's final database.
-# rtl/ and tb/ stay as released. The change is a pair of patches, applied here to a copy, and the
-# copy's synthesis by the flow's own script is the reference for equivalence.
-ECO1_DIR     = build/csu_eco1
-ECO1_SRC     = $(ECO1_DIR)/src
-ECO1_STAMPS  = $(ECO1_DIR)/stamps
-ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
-ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
-RELEASE_DIR  = build/$(DESIGN)
-ECO1_MAKE    = $(MAKE) BUILD_DIR=$(ECO1_DIR) FINAL_INPUT=$(ECO1_DIR)/5_eco1.odb
-
-# The flow's stages run again in the ECO's folder by a second make, which sees none of these rules,
-# and so does the grade's.
-ifeq ($(BUILD_DIR),$(RELEASE_DIR))
-# A patch that does not apply whole stops the build. The copy's file list holds the hashes of
-# the patched sources, so that later stages follow their content.
-$(ECO1_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES) FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$(ECO1_SRC)/sources.sha256,)
-
-$(ECO1_SRC)/sources.sha256: $(ECO1_STAMPS)/src.inputs
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(ECO1_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
-	$(finish)
-
-eco1-src: $(ECO1_SRC)/sources.sha256
-
-$(ECO1_RTL): $(ECO1_SRC)/sources.sha256 ;
-
-$(ECO1_STAMPS)/synth.inputs: $(ECO1_RTL) flow/synth.tcl flow/config.mk FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$(ECO1_DIR)/1_synth.v,$(shell $(YOSYS) -V) $(SYNTH_DESIGN))
-
-$(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth.inputs
-	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
-	BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)" $(YOSYS) -q -l $(ECO1_DIR)/logs/1_synth.log -c flow/synth.tcl
-	$(finish)
-
-eco1-synth: $(ECO1_DIR)/1_synth.v
-
-# Before the database is touched, the register names of the release's synthesis and of the
-# patched copy's are compared. Only the registers in eco/eco1/new_registers.txt may differ.
-$(ECO1_DIR)/reports/register_names.rpt: $(RELEASE_DIR)/1_synth.v $(ECO1_DIR)/1_synth.v eco/eco1/new_registers.txt eco/eco1/compare_registers.sh
-	@mkdir -p $(dir $@)
-	bash eco/eco1/compare_registers.sh $(RELEASE_DIR)/1_synth.v $(ECO1_DIR)/1_synth.v eco/eco1/new_registers.txt $@.new
-	mv $@.new $@
-
-# The ECO stage edits the release's final database and routes the change. The final stage of
-# the flow then writes the ECO's database, netlist, abstract, parasitics and GDS in its folder.
-$(ECO1_STAMPS)/eco1.inputs: $(RELEASE_DIR)/final.odb $(ECO1_DIR)/reports/register_names.rpt eco/eco1/eco1.tcl \
-    flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$(ECO1_DIR)/5_eco1.odb,$(ROUTE_STAMP) $(REPAIR_STAMP))
-
-$(ECO1_DIR)/5_eco1.odb: $(ECO1_STAMPS)/eco1.inputs
-	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
-	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) eco/eco1/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/5_eco1.log
-	$(finish)
-
-
-# The ECO's own report: hold on the new and touched endpoints in both modes, the clock arrival
-# of the old sinks on the touched leaf nets, and the chain report traced from the scan outputs.
-$(ECO1_DIR)/reports/eco1_shift_endpoints.rpt: $(ECO1_DIR)/final.odb eco/eco1/report.tcl
-	for mode in func shift; do \
-	  BUILD_DIR=$(ECO1_DIR) ECO1_MODE=$$mode $(OPENROAD) eco/eco1/report.tcl 2>&1 | tee $(ECO1_DIR)/logs/6_eco1_$$mode.log || exit 1; \
-	done
-
-$(ECO1_DIR)/final.odb: $(ECO1_DIR)/5_eco1.odb FORCE
-	$(ECO1_MAKE) final
-
-eco1: $(ECO1_DIR)/reports/eco1_shift_endpoints.rpt
-
-# The ECO's cells over its placement, for the run record
-eco1-picture: $(ECO1_DIR)/reports/eco1_shift_endpoints.rpt
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1/picture.tcl
-	convert $(ECO1_DIR)/reports/eco1_layout.png -draw "$$(cat $(ECO1_DIR)/reports/eco1_cells.draw)" \
-	  -resize 900x -colors 64 doc/eco1_cells.png
-
-eco1-views: $(ECO1_DIR)/final.odb
-	$(ECO1_MAKE) views
-endif
-
-# SPEED GRADE
-# csu_1100 (doc/plan.rst, "Speed grade") implements release 1.3's function anew with clk at 909 ps.
-# Its patched copy is made here, and a second make with GRADE=csu_1100 runs the release's stages
-# in the grade's folder with the settings of grade/csu_1100/settings.mk.
-GRADE_DIR     = build/csu_1100
-GRADE_SRC     = $(GRADE_DIR)/src
-GRADE_STAMPS  = $(GRADE_DIR)/stamps
-GRADE_PATCHES = $(ECO1_PATCHES) grade/csu_1100/tb_hclk.patch
-GRADE_MAKE    = $(MAKE) GRADE=csu_1100
-
-ifeq ($(BUILD_DIR),$(RELEASE_DIR))
-$(GRADE_STAMPS)/src.inputs: $(wildcard rtl/*.sv tb/*.sv) $(GRADE_PATCHES) FORCE
-	@mkdir -p $(dir $@)
-	$(call stamp,$(GRADE_SRC)/sources.sha256,)
-
-$(GRADE_SRC)/sources.sha256: $(GRADE_STAMPS)/src.inputs
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do \
-	  patch -d $(GRADE_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
-	$(finish)
-
-csu_1100-src: $(GRADE_SRC)/sources.sha256
-
-csu_1100: csu_1100-src
-	$(GRADE_MAKE) final
-
-# The hand-off views, read back, and the idle, partial and full-load power at the grade's clocks
-csu_1100-views: csu_1100
-	$(GRADE_MAKE) views power-views POWER_SETTINGS=signoff/power_1100.toml
-
-# The grade's routed layout, drawn as the release's
-csu_1100-picture: csu_1100
-	$(GRADE_MAKE) picture PICTURE_PNG=doc/csu_1100_layout.png
-
-# Utilization and cell area by kind against release 1.3 at placement, global route and final
-csu_1100-area: csu_1100 eco1
-	AREA_STAGES="placement $(RELEASE_DIR)/3_place.odb $(GRADE_DIR)/3_place.odb \
-	  global-route $(RELEASE_DIR)/5_grt.odb $(GRADE_DIR)/5_grt.odb final $(ECO1_DIR)/final.odb $(GRADE_DIR)/final.odb" \
-	  $(OPENROAD) scripts/area_by_kind.tcl 2>&1 | tee $(GRADE_DIR)/reports/area_by_kind.rpt
-	grep -q "^AREA final" $(GRADE_DIR)/reports/area_by_kind.rpt
-
-# Release 1.3's final database timed with the grade's SDC, by path class (doc/plan.rst, "Speed grade")
-csu_1100-first-run: eco1
-	@mkdir -p $(GRADE_DIR)/logs
-	BUILD_DIR=$(GRADE_DIR) FUNC_SDC=constraints/csu_1100_func.sdc FIRST_RUN_ODB=$(ECO1_DIR)/final.odb \
-	  FIRST_RUN_SPEF=$(ECO1_DIR)/final_slow.spef $(OPENROAD) grade/csu_1100/first_run.tcl \
-	  2>&1 | tee $(GRADE_DIR)/logs/first_run.log
-
-# The grade's IR feed points are the release's, and its SRAM estimates are scaled by frequency.
-csu_1100-bumps: csu_1100-src
-	$(GRADE_MAKE) $(GRADE_DIR)/2_floorplan.odb
-	BUMP_ODB=$(GRADE_DIR)/2_floorplan.odb BUMP_OUTPUT=signoff/power_1100.toml \
-	  BUMP_MACRO_MW="fakeram_256x128 2.2 fakeram7_64x256 1.65" \
-	  BUMP_MACRO_NOTE="estimates, the release's 2.0 and 1.5 mW scaled by frequency" \
-	  $(OPENROAD) scripts/bump_sources.tcl
-endif
-
 # Power of a final database in the views folder, by the own script
 power-views: $(BUILD_DIR)/final.odb
 	bash scripts/power_report.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(VIEWS)/power
@@ -414,35 +253,17 @@ power-views: $(BUILD_DIR)/final.odb
 # beside it whatever its verdict. A check that cannot run fails like one that misses its target.
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
-# Two runs go side by side with their own checks, so each takes about a third of the machine.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
 CHECK_SHELL ?= reset_xcheck scan_shift power_report full_load_power operand_isolation
 CHECK_TCL ?= gating_share slvt_share utilization hold_buffers
 
-# The builds run side by side, the ECO once the release is built. Then the release, the ECO
-# database and the grade are signed off two at a time, each by its own configuration and with
-# every own check. Three sign-off runs at once with their own checks ran out of memory on 48 GB.
 SIGNOFF_CONFIG = $(DESIGN)
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD_DIR)/checks
 
-signoff:
-	@status=0; \
-	$(MAKE) -j 2 signoff-builds || status=1; \
-	$(MAKE) -j 2 -k signoff-release signoff-eco1 signoff-1100 || status=1; \
-	exit $$status
-
-signoff-builds: $(BUILD_DIR)/final.odb eco1 csu_1100
-
-signoff-release: $(BUILD_DIR)/final.odb
+signoff: $(BUILD_DIR)/final.odb
 	$(MAKE) signoff-checks
-
-signoff-eco1:
-	$(ECO1_MAKE) signoff-checks SIGNOFF_CONFIG=csu_eco1 CHECKS_DIR=$(ECO1_DIR)/checks
-
-signoff-1100: csu_1100
-	$(GRADE_MAKE) signoff-checks SIGNOFF_CONFIG=csu_1100 CHECKS_DIR=$(GRADE_DIR)/checks POWER_SETTINGS=signoff/power_1100.toml
 
 signoff-checks: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
@@ -482,37 +303,18 @@ signoff-checks: $(BUILD_DIR)/final.odb
 	if [ -n "$$unlisted" ]; then echo "make signoff ($(SIGNOFF_CONFIG)): failed:$$unlisted" >&2; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-# The checks of the RTL and bench and the trial layouts need nothing of each other, so they run
-# side by side. Only the grade's macro comparison waits for both placements.
+# The checks of the RTL and bench and the trial layout need nothing of each other, so they run
+# side by side.
 ci:
-	$(MAKE) -j 4 ci-checks ci-eco1 ci-1100-floorplan
+	$(MAKE) -j 2 ci-checks ci-layout
 
 ci-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
-
-# ECO 1: its patches applied to a copy, and the bench on the patched RTL
-ci-eco1:
-	$(MAKE) eco1-src
-	signoff run signoff/csu_eco1.toml -j 2 --only lock,design,bench --out $(ECO1_DIR)/signoff-ci
 
 ci-layout:
 	$(MAKE) gpl
 	$(SIGNOFF) --early $(BUILD_DIR)/3_gpl.odb --out $(BUILD_DIR)/signoff-early
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-
-# The grade: its bench copy at its clocks, its placement's constraints and taps, and its chains
-# shifted on the stitched placement
-ci-1100: csu_1100-src
-	signoff run signoff/csu_1100.toml -j 2 --only lock,design,bench --out $(GRADE_DIR)/signoff-ci
-	$(GRADE_MAKE) scan
-	signoff run signoff/csu_1100.toml -j 2 --early $(GRADE_DIR)/3_gpl.odb --out $(GRADE_DIR)/signoff-early
-	bash scripts/scan_shift.sh $(GRADE_DIR)/3_scan.odb $(GRADE_DIR)/reports/scan_chains.rpt $(GRADE_DIR)/checks/scan_shift \
-	  2>&1 | tee $(GRADE_DIR)/logs/scan_shift.log
-
-# The grade's floorplan check, with the macros held to the release's
-ci-1100-floorplan: ci-layout ci-1100
-	BUILD_DIR=$(GRADE_DIR) MACRO_REFERENCE_ODB=$(BUILD_DIR)/3_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  2>&1 | tee $(GRADE_DIR)/logs/check_floorplan.log
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -86,6 +86,7 @@ module csu_ahb_regs
   // CONFIGURATION REGISTERS
   // The reset values are taken through a net because Icarus cannot select a member of a struct parameter.
   cfg_t        reset_value;
+  logic        sat_veto;
   logic        enable;
   logic [15:0] threshold;
   logic [1:0]  valley;
@@ -122,7 +123,8 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge ctrl_gated_clk) begin
-    enable <= hresetn ? hwdata[0] : reset_value.enable;
+    enable   <= hresetn ? hwdata[0] : reset_value.enable;
+    sat_veto <= hresetn ? hwdata[1] : reset_value.sat_veto;
   end
 
   csu_clock_gate u_threshold_gate (
@@ -180,6 +182,7 @@ module csu_ahb_regs
     lat_min <= hresetn ? hwdata[7:0] : reset_value.lat_min;
   end
 
+  assign cfg.sat_veto   = sat_veto;
   assign cfg.enable     = enable;
   assign cfg.threshold  = threshold;
   assign cfg.valley     = valley;
@@ -193,7 +196,7 @@ module csu_ahb_regs
     read_data = '0;
     case (index)
       REG_ID:         read_data = ID;
-      REG_CTRL:       read_data[0] = enable;
+      REG_CTRL:       read_data[1:0] = {sat_veto, enable};
       REG_THRESHOLD:  read_data[15:0] = threshold;
       REG_VALLEY:     read_data[1:0] = valley;
       REG_MAP_SHIFT:  read_data[2:0] = map_shift;

@@ -48,6 +48,7 @@ module csu_cluster_proc
   logic signed [8:0]                 read_seed_x;
   logic signed [8:0]                 read_seed_y;
   logic                              read_saturated;
+  logic                              read_veto;
 
   // SPLIT TO PASS 2
   logic                              decision_valid;
@@ -93,6 +94,7 @@ module csu_cluster_proc
     .valley          (cfg.valley),
     .map_shift       (cfg.map_shift),
     .lat_min         (cfg.lat_min),
+    .sat_veto        (cfg.sat_veto),
     .cluster_start   (cluster_start),
     .start_seed_x    (start_seed_x),
     .start_seed_y    (start_seed_y),
@@ -110,7 +112,8 @@ module csu_cluster_proc
     .read_level      (read_level),
     .read_seed_x     (read_seed_x),
     .read_seed_y     (read_seed_y),
-    .read_saturated  (read_saturated)
+    .read_saturated  (read_saturated),
+    .read_veto       (read_veto)
   );
 
   csu_split #(
@@ -129,6 +132,7 @@ module csu_cluster_proc
     .read_seed_x        (read_seed_x),
     .read_seed_y        (read_seed_y),
     .read_saturated     (read_saturated),
+    .read_veto          (read_veto),
     .capture_release    (capture_release),
     .decision_valid     (decision_valid),
     .decision_kind      (decision_kind),

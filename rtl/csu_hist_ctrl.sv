@@ -9,6 +9,7 @@ module csu_hist_ctrl
   input  logic [1:0]                        valley,
   input  logic [2:0]                        map_shift,
   input  logic [7:0]                        lat_min,
+  input  logic                              sat_veto,
 
   // CLUSTER START
   input  logic                              cluster_start,
@@ -32,7 +33,8 @@ module csu_hist_ctrl
   output logic [7:0]                        read_level,       // least count of a map maximum, at least 1
   output logic signed [8:0]                 read_seed_x,
   output logic signed [8:0]                 read_seed_y,
-  output logic                              read_saturated
+  output logic                              read_saturated,
+  output logic                              read_veto
 );
 
   localparam int SLOT_W = $clog2(HIST_DEPTH);
@@ -57,6 +59,7 @@ module csu_hist_ctrl
   logic signed [8:0] side_seed_x [HIST_DEPTH];
   logic signed [8:0] side_seed_y [HIST_DEPTH];
   logic              side_saturated [HIST_DEPTH];
+  logic              side_veto [HIST_DEPTH];
 
   for (genvar i = 0; i < HIST_DEPTH; i++) begin : g_side
     logic              start_clk;
@@ -68,6 +71,7 @@ module csu_hist_ctrl
     logic signed [8:0] seed_x;
     logic signed [8:0] seed_y;
     logic              saturated;
+    logic              stored_veto;
 
     csu_clock_gate u_gate_start (
       .clk         (clk),
@@ -90,6 +94,7 @@ module csu_hist_ctrl
       stored_level     <= (lat_min == '0) ? 8'd1 : lat_min;
       seed_x           <= start_seed_x;
       seed_y           <= start_seed_y;
+      stored_veto      <= sat_veto;
     end
 
     always_ff @(posedge snap_clk) begin
@@ -103,6 +108,7 @@ module csu_hist_ctrl
     assign side_seed_x[i]    = seed_x;
     assign side_seed_y[i]    = seed_y;
     assign side_saturated[i] = saturated;
+    assign side_veto[i]      = stored_veto;
   end
 
   // PORT SCHEDULE
@@ -185,6 +191,7 @@ module csu_hist_ctrl
   assign read_seed_x    = side_seed_x[read_slot_q];
   assign read_seed_y    = side_seed_y[read_slot_q];
   assign read_saturated = side_saturated[read_slot_q];
+  assign read_veto      = side_veto[read_slot_q];
 
   // HISTOGRAM BUFFER
   logic [5:0]        address;

@@ -72,6 +72,7 @@ package csu_pkg;
 
   // CONFIGURATION AND STATUS
   typedef struct packed {
+    logic        sat_veto;                     // top field, so that the others keep their bits
     logic        enable;
     logic [15:0] threshold;
     logic [1:0]  valley;
@@ -80,8 +81,8 @@ package csu_pkg;
     logic [7:0]  lat_min;
   } cfg_t;
 
-  // enable, threshold, valley, map_shift, idle_limit, lat_min
-  localparam cfg_t CFG_RESET = {1'b1, 16'd1024, 2'd1, 3'd3, 16'd4096, 8'd2};
+  // sat_veto, enable, threshold, valley, map_shift, idle_limit, lat_min
+  localparam cfg_t CFG_RESET = {1'b0, 1'b1, 16'd1024, 2'd1, 3'd3, 16'd4096, 8'd2};
 
   typedef struct packed {
     logic [3:0]  open_slots;

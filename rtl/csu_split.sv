@@ -19,6 +19,7 @@ module csu_split
   input  logic signed [8:0]   read_seed_x,
   input  logic signed [8:0]   read_seed_y,
   input  logic                read_saturated,
+  input  logic                read_veto,
   output logic                capture_release,
 
   // DECISIONS
@@ -85,6 +86,7 @@ module csu_split
   logic signed [8:0]                 cap_seed_x;
   logic signed [8:0]                 cap_seed_y;
   logic                              cap_saturated;
+  logic                              cap_veto;
   logic                              capture_full;
   logic                              cap_side_clk;
 
@@ -121,6 +123,7 @@ module csu_split
     cap_seed_x    <= read_seed_x;
     cap_seed_y    <= read_seed_y;
     cap_saturated <= read_saturated;
+    cap_veto      <= read_veto;
   end
 
   logic [LAYERS-1:0][15:0] profile;
@@ -356,7 +359,8 @@ module csu_split
       v0_between[z] <= (5'(z) > peak_a && 5'(z) < peak_b) || (5'(z) > peak_b && 5'(z) < peak_a);
     end
     v0_limit        <= peak_b_value >> cap_valley;
-    v0_longitudinal <= peak_b_value != '0 && cap_valley != '0;
+    // A clipped profile has no measured valley, so the veto fails the test.
+    v0_longitudinal <= peak_b_value != '0 && cap_valley != '0 && !(cap_veto && cap_saturated);
     v0_lateral      <= map_m4.b[13:6] != '0;
     v0_delta_col    <= 4'(col_b) - 4'(col_a);
     v0_delta_row    <= 4'(row_b) - 4'(row_a);

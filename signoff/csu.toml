@@ -66,3 +66,53 @@ scheme = "qualified"
 from = ["u_status_cdc.transfer_data[*]_reg"]
 to = ["u_status_cdc.dst_data[*]_reg"]
 reason = "status word held in the clk register until the synchronized acknowledge; captured in hclk when the synchronized request arrives"
+
+# MUTANTS OF THE SATURATION VETO
+# Each patch changes one line of the veto's logic, and the bench must fail on it.
+[[fault]]
+patch = "tests/faults/eco1_capture_veto.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_cdc_top_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_ctrl_readback.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_ctrl_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_ctrl_unwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_side_veto_slot0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_side_veto_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_side_veto_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_veto_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_veto_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_veto_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_veto_stuck1.patch"
+fails = "bench"

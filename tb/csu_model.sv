@@ -22,6 +22,7 @@ package csu_model_pkg;
     int     valley;
     int     map_shift;
     int     lat_min;
+    bit     sat_veto;
     longint cycle;                             // clk edge at which the write completed
   } setting_t;
 
@@ -63,6 +64,7 @@ package csu_model_pkg;
     int         matched;
     int         matched_setting[$];
     int         kinds[3];
+    int         veto_trail[$];                 // setting used by each cluster that sat_veto decides, in close order
     int         saturated_clusters;
     int         truncated_clusters;
 
@@ -72,7 +74,7 @@ package csu_model_pkg;
     function new(int side);
       setting_t reset_setting;
       map_side = side;
-      reset_setting = '{threshold: 'h400, valley: 1, map_shift: 3, lat_min: 2, cycle: 0};
+      reset_setting = '{threshold: 'h400, valley: 1, map_shift: 3, lat_min: 2, sat_veto: 0, cycle: 0};
       history.push_back(reset_setting);
       setting_pos = 0;
       idle_limit = 'h1000;
@@ -96,6 +98,7 @@ package csu_model_pkg;
       idle_closes = 0;
       matched = 0;
       matched_setting.delete();
+      veto_trail.delete();
     endfunction
 
     function void fail(string text);
@@ -105,12 +108,13 @@ package csu_model_pkg;
     endfunction
 
     // CONFIGURATION HISTORY
-    function void add_setting(int threshold, int valley, int map_shift, int lat_min, longint cycle);
+    function void add_setting(int threshold, int valley, int map_shift, int lat_min, bit sat_veto, longint cycle);
       setting_t entry;
       entry.threshold = threshold & 'hffff;
       entry.valley = valley & 3;
       entry.map_shift = map_shift & 7;
       entry.lat_min = lat_min & 'hff;
+      entry.sat_veto = sat_veto;
       entry.cycle = cycle;
       history.push_back(entry);
     endfunction
@@ -376,6 +380,8 @@ package csu_model_pkg;
         longitudinal = valley_level <= ((profile[peak_a] < profile[peak_b] ? profile[peak_a] : profile[peak_b])
                                         >> s.valley);
       end
+      if (saturated && s.sat_veto)
+        longitudinal = 0;
 
       // lateral test
       limit = s.lat_min < 1 ? 1 : s.lat_min;
@@ -510,6 +516,19 @@ package csu_model_pkg;
       return index;
     endfunction
 
+    // A cluster counts when its kind under the setting changes with sat_veto alone
+    function bit veto_decides(csu_cluster c, setting_t s);
+      record_t records[2];
+      int      count;
+      int      kind;
+      int      other_kind;
+      bit      saturated;
+      evaluate(c, s, records, count, kind, saturated);
+      s.sat_veto = !s.sat_veto;
+      evaluate(c, s, records, count, other_kind, saturated);
+      return kind != other_kind;
+    endfunction
+
     function int try_cluster(csu_cluster c, record_t got[$], int lowest);
       record_t wanted[2];
       int count;
@@ -558,6 +577,8 @@ package csu_model_pkg;
         if (used >= 0) begin
           setting_pos = used;
           matched_setting.push_back(used);
+          if (veto_decides(ordered[0], history[used]))
+            veto_trail.push_back(used);
           matched++;
           void'(ordered.pop_front());
           return;
