@@ -144,7 +144,8 @@ A first cell that needs a slot may take one that the other lane of the same tran
 that is. This is the one exception to the lane order. With eight clusters open, a transfer that carries a
 first cell for a new tag in lane 0 and the last cell of an open cluster in lane 1 therefore opens the new
 cluster in the freed slot. A slot is freed by a last cell, by a 255th cell, and by a first-and-last cell on
-an open tag, of a cluster that was open before the transfer. A truncation by a first cell keeps its slot.
+an open tag, of a cluster that was open before the transfer. A one-cell cluster leaves its slot free for the
+other lane. A truncation by a first cell keeps its slot.
 
 Every dropped cell is counted in ``DROPPED``. A cell refused for lack of a slot is counted in ``NO_SLOT`` as
 well. Later cells of a refused cluster find no open tag and are dropped and counted in turn. Malformed input
@@ -158,7 +159,8 @@ restarts at 0 when the slot receives a cell. When the count reaches ``IDLE_LIMIT
 closed as truncated. A transfer on a later edge finds its tag closed. Cycles with ``cell_ready`` low do not
 count, so a stalled sorter never expires a cluster that is still receiving cells. The slot becomes free for a
 new cluster once the close has entered the queue of closed clusters, which can take a few cycles while the
-queue is full. ``IDLE_LIMIT`` of 0 turns the limit off.
+queue is full. ``IDLE_LIMIT`` of 0 turns the limit off. After a change of ``IDLE_LIMIT``, a slot at or past
+the new limit closes within that limit once it is in use.
 
 Buffer and ``cell_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +222,8 @@ is quiet within 64 cycles per such cluster and 2 per block they hold after the l
 or returned, and ``F`` stays as it is, and as ``STATUS`` shows it, until a cluster closes or ``sub_ready``
 rises. From such a quiet edge ``t0``, with every transfer carrying two cells of one cluster and none of them
 closing it, the banks stay balanced and ``cell_ready`` falls exactly at the first edge ``t`` where
-``F(t0) - (U(t-3) - U(t0)) < n(t-2) + 4``.
+``F(t0) - h(t0) - (U(t-3) - U(t0)) < n(t-2) + 4``, with ``h(t0)`` the open clusters that hold an odd cell aside
+at ``t0``.
 
 Processing
 ----------
@@ -262,11 +265,10 @@ maximum with the greatest ``P``, peak B the greatest of the others; ties go to t
 that holds ``V``. With ``k`` the ``VALLEY`` register (1, 2 or 3 for 1/2, 1/4 or 1/8), the longitudinal test
 passes when there are at least two layer maxima, ``k`` is not 0 and ``V <= min(P[A], P[B]) >> k``.
 
-From release 1.3 (ECO 1) on, the test also fails for a saturated cluster when ``sat_veto`` (``CTRL[1]``) is
-set in the cluster's configuration. A clipped profile has no measured maxima or valley, so its layer split is
-not trusted. The lateral test counts hits and is not affected, so such a cluster gets kind 2 where the
-lateral test passes and kind 0 otherwise. Its saturated bit is sent as before. With ``sat_veto`` clear every
-output is that of release 1.2.
+The test also fails for a saturated cluster when ``sat_veto`` (``CTRL[1]``) is set in the cluster's
+configuration. A clipped profile has no measured maxima or valley, so its layer split is not trusted. The
+lateral test counts hits and is not affected, so such a cluster gets kind 2 where the lateral test passes and
+kind 0 otherwise. Its saturated bit is sent either way.
 
 Lateral test
 ~~~~~~~~~~~~
@@ -406,8 +408,7 @@ same register returns the written value.
      - RW
      - 0x1
      - [0] enable: 0 holds ``cell_ready`` low; accepted clusters are still processed.
-       [1] ``sat_veto``: 1 fails the longitudinal test of a saturated cluster (release 1.3, ECO 1, on;
-       before it the bit reads 0 and a write to it is ignored)
+       [1] ``sat_veto``: 1 fails the longitudinal test of a saturated cluster
    * - 0x008
      - ``THRESHOLD``
      - RW
@@ -437,7 +438,8 @@ same register returns the written value.
      - ``STATUS``
      - RO
      - 0
-     - [3:0] open clusters, [26:16] free blocks
+     - [3:0] open clusters, [26:16] free blocks. A cluster closed by the idle limit leaves the open count
+       when its close enters the queue of closed clusters.
    * - 0x024
      - ``DROPPED``
      - RO
@@ -452,12 +454,14 @@ same register returns the written value.
      - ``TRUNCATED``
      - RO
      - 0
-     - [15:0] clusters closed as truncated, saturating
+     - [15:0] clusters closed as truncated, saturating. A close by the idle limit is counted when it enters
+       the queue of closed clusters.
    * - 0x030
      - ``CLUSTERS``
      - RO
      - 0
-     - [15:0] clusters closed, saturating
+     - [15:0] clusters closed, saturating. A close by the idle limit is counted when it enters the queue of
+       closed clusters.
    * - 0x034
      - ``RECORDS``
      - RO
@@ -474,7 +478,7 @@ Unused bits read as 0. The status registers read 0 from the reset until the firs
 registers (``CTRL`` to ``LAT_MIN``) are sent to the core as one set, over and over, by a request and
 acknowledge handshake. A write reaches the core within 40 ``clk`` cycles at the nominal clocks. The status
 registers (``STATUS`` to ``RECORDS``) are returned the same way and show the core's counters as they were at
-most 40 ``hclk`` cycles earlier. The counters are cleared by ``rst_n`` only.
+most 40 ``hclk`` cycles earlier at the nominal clocks. The counters are cleared by ``rst_n`` only.
 
 Resets
 ------
