@@ -2,13 +2,11 @@ Own checks
 ==========
 
 Each prints one line, ``NAME value limit PASS|FAIL``, exits 1 on a miss and 2 when it cannot run. ``make
-signoff`` runs them after the sign-off command on all three databases. The grade leaves out
-``full_load_power`` and ``hold_buffers``, which are release 1.2's recovery targets. A miss that
-``signoff/pending`` lists under the check's name is reported as open, and any other miss fails the target.
+signoff`` runs them beside the sign-off command on the final database. A miss that ``signoff/pending``
+lists under the check's name is reported as open, and any other miss fails the target.
 
 ``scripts/power_report.sh`` and ``scripts/operand_isolation.sh`` run the bench that ``DESIGN_JSON`` names with
-the clock period ``BENCH_PERIOD_NS``, so the grade's checks run its bench copy with ``clk`` at 909 ps and ``hclk``
-at 2,500 ps.
+the clock period ``BENCH_PERIOD_NS`` (``design.json`` and 1.0 ns unless set).
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +32,12 @@ at 2,500 ps.
    * - ``scripts/check_views.tcl``
      - each hand-off view read back: netlist, SPEF, stand-alone SDCs (no unconstrained endpoint, and a setup and hold check at every scan input in shift mode), GDS, LEF and the Liberty models against the port budgets (``make views``)
    * - ``scripts/full_load_power.sh``
-     - standard-cell power at full load from the power report against release 1.2's 24.69 mW
+     - standard-cell power at full load from the power report, against 24.69 mW
    * - ``scripts/hold_buffers.tcl``
-     - hold buffers on the final database against release 1.2's 3,000, by the endpoint class that they serve, with the clock skew there
-   * - ``eco/eco1/compare_registers.sh``
-     - only the listed new registers differ between release 1.2's synthesis and the patched copy's, ahead of the ECO stage
-   * - ``eco/eco1/report.tcl``
-     - hold of 5 ps or more at FF on every new and touched endpoint of ECO 1, one mode a session; clock arrival of the old sinks on the touched leaf nets; the ECO's chain report, traced from each ``scan_out``
+     - hold buffers on the final database against 3,000, by the endpoint class that they serve, with the clock skew there
+   * - ``scripts/hresetn_paths.sh``
+     - the RTL synthesized flat with Yosys has no combinational path from ``hresetn`` to an ICG enable or to a flop of either handshake instance, ``u_hreset_sync`` excepted (``make ci`` and beside sign-off)
    * - ``scripts/area_by_kind.tcl``
-     - utilization and cell area by kind (logic, flops, clock gates, clock buffers, hold buffers, other buffers, taps) of a database against a reference at the same stage (``make csu_1100-area``: the grade against release 1.3 at placement, global route and final; a report, no limit)
+     - utilization and cell area by kind (logic, flops, clock gates, clock buffers, hold buffers, other buffers, taps) of a database against a reference at the same stage, for the stages that ``AREA_STAGES`` lists (a report, no limit)
    * - ``scripts/input_hold.tcl``
      - the inputs' hold requirement after the clock edge at the pin, from the delivered views, one corner a session (``make input-hold``; a report for the integration notes, no limit)

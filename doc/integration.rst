@@ -6,7 +6,7 @@ trigger processor uses six instances, one per 60-degree endcap sector. What is s
 registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
 Every view is built by ``make views`` from the final routed database of the checkout and read back once
-before the target ends. The figures below are those of run 012, the layout of release 1.2.
+before the target ends. The figures below are those of run 012.
 
 Outline and pins
 ----------------
@@ -216,15 +216,16 @@ Each reset may be asserted alone, and each clock must run while its reset is ass
      - While asserted
      - After it ends
    * - ``rst_n`` alone
-     - It is asynchronous at the pin and passes three flops, so the core enters and leaves reset on the
-       third ``clk`` edge. It must stay low for at least 8 ``clk`` cycles. ``cell_ready`` and
-       ``sub_valid`` are low, and the open clusters, the clusters in flight and the counters are lost. AHB
-       accesses complete as usual.
+     - It may fall at any time. The core enters reset at the third rising edge of ``clk`` after the fall,
+       and ``cell_ready`` and ``sub_valid`` are low from that edge. The core leaves reset at the third
+       rising edge after the rise, and ``rst_n`` must stay low for at least 8 ``clk`` cycles. The open
+       clusters, the clusters in flight and the counters are lost. AHB accesses complete as usual.
      - The core takes the register values on the next handshake round, and ``cell_ready`` rises once they
-       have arrived (about 20 ``clk`` cycles with ``CTRL.enable`` set).
+       have arrived, within the bound of the interface specification (Cell stream).
    * - ``hresetn`` alone
-     - It is synchronous to ``hclk`` and acts on the first edge. The registers take their reset values,
-       accesses are ignored and read 0, and the core goes on with its last configuration.
+     - It may be asserted at any time and is released synchronously to ``hclk``, as the interface
+       specification gives it (Resets). The registers take their reset values, accesses are ignored and
+       read 0, and the core goes on with its last configuration.
      - The reset values are sent to the core, which uses them from the next cluster entering pass 1, so
        software must write its settings again. An access in the first ``hclk`` cycle is served.
 
@@ -233,12 +234,17 @@ Neither reset alone causes a false configuration or status transfer. We power up
 #. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low.
 #. Release ``hresetn`` synchronously to ``hclk``.
 #. Read ``ID`` (0x4353_5501) and ``PARAM``, and write ``THRESHOLD``, ``VALLEY``, ``MAP_SHIFT``,
-   ``IDLE_LIMIT``, ``LAT_MIN`` and ``CTRL``. Accesses complete while ``rst_n`` is still low.
+   ``IDLE_LIMIT``, ``LAT_MIN`` and ``CTRL`` (``enable`` and ``sat_veto``). Accesses complete while ``rst_n``
+   is still low.
 #. Release ``rst_n``.
 
 In this order the first cluster is processed under the programmed settings. If ``rst_n`` is released first,
 the core starts with the reset values, and a later write applies from some cluster onward within 40
 ``clk`` cycles. ``MAP_SIDE`` is fixed at 6 in the delivered netlist and reads back in ``PARAM``.
+
+``CTRL[1]`` (``sat_veto``) resets to 0. When it is set, a saturated cluster gets no longitudinal split and
+is split laterally or not at all (interface specification, Longitudinal test). The bit takes effect, like
+every other setting, from the next cluster that enters pass 1.
 
 Scan
 ----
@@ -266,11 +272,12 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
      - as shifted in (even length)
 
 The stitch gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all). Within 16 um
-tiles a chain takes one clock gate's registers at a time. Since release 1.2 the chains are reordered once the
-tree is built: within each 16 um stretch, the runs of one gate go in falling order of their clock arrival
-at FF, with the lengths, ends and parity of the stitch. In run 012 that took the chain wire from 49.1 to
-51.9 mm (``reports/4_cts_scan_order.rpt``). Every stage inverts, because the scan flops have only a QN
-output, so the parity in the table follows from the length and the patterns must allow for it.
+tiles a chain takes one clock gate's registers at a time. The chains are reordered once the tree is built.
+Within each 16 um stretch, the runs of one gate go in falling order of their clock arrival at FF, with the
+lengths, ends and parity of the stitch. In run 012 that took the chain wire from 49.1 to 51.9 mm
+(``reports/4_cts_scan_order.rpt``). Every stage inverts, because the scan flops have only a QN
+output, so the parity in the table follows from the length and the patterns must allow for it. A tester
+pattern must take the chain lengths from ``reports/scan_chains.rpt`` of the delivered database.
 
 - Chain 0 starts with the 205 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
   ``hclk``, open while it is low, follows the last of them, and ``clk`` flops make up the rest of the chain.
@@ -317,12 +324,11 @@ The read-back results are in ``reports/7_views_*.rpt``, and a view that cannot b
 fail. The delivered SDC sources nothing, and differs from the block's own SDC only in its port delays and in
 propagating the clocks unconditionally. In shift mode both hold the scan flops' SE pins at 1 and leave the
 ``scan_en`` port free. OpenSTA passes no rising edge through the kit's clock gate once its SE pin is
-constant, so a case on the port would leave every register behind a gate untimed (160 of the 16,262 scan
-inputs were timed with release 1.0's view). With the case on the SE pins the gates are timed as open, and
-``scan_en`` is checked at their SE pins like any gate enable. OpenSTA then times the scan input of every scan
-flop for setup and hold, and the read-back fails on any scan input without both checks. ``scan_en`` enters
-the block through a single port buffer, ``scan_en_port_buffer``, since release 1.2, so sign-off times exactly
-the shift constraints that are handed off.
+constant, so a case on the port would leave every register behind a gate untimed. With the case on the SE
+pins the gates are timed as open, and ``scan_en`` is checked at their SE pins like any gate enable.
+OpenSTA then times the scan input of every scan flop for setup and hold, and the read-back fails on any
+scan input without both checks. ``scan_en`` enters the block through a single port buffer,
+``scan_en_port_buffer``, so sign-off times exactly the shift constraints that are handed off.
 
 The Liberty models are written in function mode, each in a session that loads only its own corner, from
 the functional SDC without driving cells. Note the following limits of the models:
@@ -354,31 +360,11 @@ Known weaknesses
   on 20,000 random cycles rather than a proof.
 - At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted
   in ``NO_SLOT``.
-- A long run of clusters under 16 cells slows once the 16-deep queues fill, because the histogram port
-  takes eight cycles per cluster. A run of 8-cell clusters falls to one cell per cycle.
+- A long run of clusters under 16 cells runs below two cells per cycle once the 16-deep queues fill,
+  because the histogram port takes eight cycles per cluster (plan, Pipeline and bandwidth).
 - A cluster closed by the idle limit may leave in any order against other clusters' records.
 - A configuration write gives no sign of when the core has taken it.
 - The status counters are 16 bits, saturating, cleared only by ``rst_n``, and up to about 40 ``hclk``
   cycles old when read.
 - In shift mode the fabric-to-core D pins of the configuration handshake have no hold check, because no D
   pin is captured while ``scan_en`` is high.
-
-Release 1.3 (ECO 1)
--------------------
-
-Release 1.3 adds ``CTRL[1]`` (``sat_veto``, reset 0) by a functional ECO on release 1.2's routed database.
-Ports, pins, pin order, outline, placement and the clock tree's cells are those of release 1.2, so the LEF's
-size and pins are unchanged. ``make eco1-views`` writes the views of the ECO database in
-``build/csu_eco1/views`` and reads them back as ``make views`` does: 38 lines in run 015, 26 passed, 12
-informational, none failed. The ECO's netlist holds 103,627 cells with the five macros, and its shift view
-has a setup and a hold check at all 16,282 SI pins.
-
-The chains are longer by the 20 new flops, so a tester pattern must use the chain lengths of
-``build/csu_eco1/reports/scan_chains.rpt``: 2,036, 2,037, 2,033, 2,033, 2,033, 2,033, 2,045 and 2,032 flops
-for chains 0 to 7. A chain returns its scan input inverted when its length is odd. The two new ``hclk``
-flops lie in the ``hclk`` segment of chain 0, now 207 flops ahead of the lockup latch.
-
-The Liberty views' worst port slacks are those of release 1.2 within 2 ps, except the AHB outputs, whose
-worst setup at SS fell from 746.4 to 719.7 ps (flat 751.9 to 718.8 ps) because ``hrdata[1]`` now also reads
-``sat_veto`` through one more gate. The AHB inputs' hold requirement of release 1.2 stands (run 015, against
-run 012's views).

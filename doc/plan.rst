@@ -22,7 +22,7 @@ Units
      - reset synchronizer, wiring
    * - registers
      - ``csu_ahb_regs``, ``csu_cdc_handshake``
-     - AHB-Lite slave on ``hclk``, configuration and status handshakes
+     - AHB-Lite slave on ``hclk``, ``hresetn`` synchronizer, configuration and status handshakes
    * - cell store
      - ``csu_cell_store``, ``csu_ingest``, ``csu_free_pool``, ``csu_bank_ctrl``, ``csu_list_ram``,
        ``csu_list_walker`` (two)
@@ -107,7 +107,8 @@ the next beat, and lane 1's tag match sees a slot that lane 0 opens or closes in
 A cell closes at most one cluster, so a transfer closes at most two and the two unstoppable transfers at
 most four. Ready is high only while the free entries are at least the closes already in the ingest pipeline
 plus four. A close by the idle limit enters the queue only when there is room beyond that reserve, so it
-never takes an entry that a cell close was promised.
+never takes an entry that a cell close was promised. While an idle close waits, the ready terms keep its
+entry as well, so a stream of cell closes cannot hold it out and its slot is free within a few cycles.
 
 A stream of 8-cell clusters closes one cluster every 4 cycles, while the histogram port lets pass 1 take one
 every 8 (see below). The queue gains one entry every 8 cycles and fills after about 16 x 8 = 128 cycles.
@@ -159,7 +160,9 @@ and the processing side keeps at most 28 clusters between its pass-1 input and t
 queue never overflows.
 
 The configuration is sampled when a cluster's first beat enters pass 1 and travels with the cluster through
-the split decision and pass 2.
+the split decision and pass 2. The histogram control keeps the settings that the split decision needs in a
+side-table slot beside the cluster's histogram words: threshold, valley fraction, map shift, least map count,
+seed, saturated bit and the saturation veto (``sat_veto``).
 
 Pipeline and bandwidth
 ----------------------
@@ -173,9 +176,11 @@ cycle against an average need of one.
 The histogram macro is single-ported and takes eight accesses per cluster (four writes of the pass-1
 snapshot and four reads by the split decision). A cluster of n cells takes ``ceil(n/2)`` cycles in pass 1.
 
-- A stream of 8-cell clusters needs 8 histogram cycles per 4 cycles of walk, so it runs at 8 cells per 8
-  cycles, one cell per cycle. The 16-deep histogram and descriptor queues absorb shorter runs of small
-  clusters. From 16 cells (8 blocks) upward a cluster's pass-1 time covers its eight accesses.
+- A stream of 8-cell clusters needs 8 histogram cycles per 4 cycles of walk. The port serves the clusters
+  back to back with no idle cycle between them, so the stream runs at one cluster every 8 cycles, or one
+  cell per cycle. The 16-deep histogram and descriptor queues absorb shorter runs of small clusters.
+- From 16 cells (8 blocks) upward a cluster's pass-1 time covers its eight accesses. A stream of 16-cell
+  clusters loses at most one clash cycle a cluster and runs at 2 x 8 / 9 = 1.78 cells per cycle or more.
 - The workload's clusters of 8 to 255 cells average (8 + 255) / 2 = 131.5 cells, or 66 blocks. The port is
   then busy 8 cycles in 66, about 12%, and does not limit the rate.
 - One clash cycle per cluster gives pass 1 a rate of 2 x 66 / 67 = 1.97 cells per cycle, against the
@@ -188,7 +193,10 @@ separate compare. At a cluster end the bins are copied to a snapshot register wh
 its first operands, so back-to-back clusters cost no bubble.
 
 The split decision reads the four histogram words and is pipelined over about 12 cycles, accepting a new
-cluster every 8.
+cluster every 8. It captures the cluster's side-table settings with the words, the veto as ``cap_veto``.
+The longitudinal flag also requires ``!(cap_veto && cap_saturated)``, because a clipped energy profile has
+no measured maxima or valley. With ``sat_veto`` set (``CTRL[1]``, reset 0) a saturated cluster can
+therefore split only laterally. The lateral test counts hits and does not look at the bit.
 
 Pass 2 finds each cell's subcluster (layer against the split layer, or squared distances in doubled
 coordinates to the two seed-bin centres). Per lane, a three-stage pipeline then forms x² + y² and z², then
@@ -270,19 +278,29 @@ Clocks and resets
      - ``cell_ready`` and ``sub_valid`` low, core state reset, free pool all free
    * - fabric
      - ``hclk``, 400 MHz, asynchronous to ``clk``
-     - ``hresetn``, synchronous to ``hclk`` as AMBA defines it, used directly
+     - ``hresetn``, two flops in ``u_hreset_sync`` for the gates and handshakes, used synchronously by the
+       register file
      - registers at reset values, accesses ignored, ``hreadyout`` high
 
-``rst_n`` acts on the third ``clk`` edge after the pin changes, in both directions. ``hresetn`` reaches the
-core only through the handshake, so no synchronizer carries it into ``clk``. Both resets are seen only on a
-clock edge, and each clock must run while its reset is asserted. Both clocks run at 100 MHz in the shift
-mode.
+``rst_n`` acts on the third rising edge of ``clk`` after the pin changes, in both directions. From that
+edge after a fall, ``cell_ready`` and ``sub_valid`` are low, so no handshake completes once the core is in
+reset.
+
+The rule for ``hresetn`` at the pin is the interface specification's (Resets). Because its assertion may
+come at any point of an ``hclk`` cycle, it passes the two-flop synchronizer ``u_hreset_sync`` before it
+reaches any clock-gate enable or flop of either handshake. A raw ``hresetn`` at a gate enable could give a
+runt clock to a partly loaded register. The register file's own flops take the pin as a synchronous reset,
+so that the first access after the release is served. ``hresetn`` reaches the ``clk`` domain only through
+the configuration handshake.
+
+Each clock must run while its reset is asserted. Both clocks run at 100 MHz in the shift mode.
 
 Configuration crosses to ``clk`` by a four-phase request and acknowledge handshake that sends the whole
 register set, round after round. A level crossing takes about three cycles of the receiving clock (two
 synchronizer flops and a register), so a round takes about 2 x (3 ns + 7.5 ns) = 21 ns. A write waits at
 most one round for the next request, which the core takes about 3 ns after it starts. With the AHB data
-phase that is about 27 ns, within the interface's 40 cycles. Status returns the same way.
+phase that is about 27 ns, within the interface's 40 cycles. The first transfer after ``hresetn`` ends must
+reach the core within the same 40 ``clk`` cycles at the nominal clocks. Status returns the same way.
 
 The whole set is resent because this makes every transfer complete in itself. The core never tracks which
 register changed, and either reset recovers on the next round without software. At worst a reset in mid
@@ -598,8 +616,8 @@ histogram buffer  1            1.5 mW (estimate)
 The full-load estimate of run 003 is 14.953 mW of standard cells and 14.135 mW of macros from their Liberty
 views. It was taken at TT from the workload run's activity on the synthesized netlist, without clock tree or
 parasitics, and the macro figure rests on the typical-only SRAM views, so both are estimates. With the
-9.5 mW that sign-off adds, the IR analysis sees about 39 mW. The straps stay as set until the sign-off drop
-of the routed database is read, and the drop has not been measured yet.
+9.5 mW that sign-off adds, the IR analysis sees about 39 mW. The routed database's sign-off drop is given in
+the integration notes, Power grid and IR drop.
 
 Clock gating and scan
 ---------------------
@@ -608,7 +626,8 @@ Registers are written in groups behind ``csu_clock_gate``, whose enable is the g
 whose test enable is ``scan_en``. Every unit takes ``scan_en`` for that purpose only. At least 90% of flops
 sit behind a gate, so every data register group is gated and plain flops are kept to a few control bits. A
 gated group with a reset value must include the reset in its enable, because a synchronous reset only acts
-on a clock edge.
+on a clock edge. On ``hclk`` that term is the output of ``u_hreset_sync``, never the ``hresetn`` pin (see
+Clocks and resets).
 
 Resets are synchronous, so every flip-flop has a scan twin. The floorplan stage rebuilds each
 ``DFFHQNx*`` flop as its ``SDFHx*`` twin with SI tied to its own QN, because the stock scan replacement does
@@ -645,7 +664,7 @@ Size
 
 The planned size is about 97,000 cells with 16,300 flops, by group as below. The first estimate was 52,000
 cells and 11,700 flops. Synthesis of the finished RTL gave about twice that, for the causes listed after
-the table, so the plan now takes the synthesized size of the frozen RTL at ``MAP_SIDE`` 6. The function is
+the table, so the plan takes the synthesized size of the frozen RTL at ``MAP_SIDE`` 6. The function is
 neither padded nor cut to meet a count. The block stays under the specification's ceiling of 104,000 cells.
 
 .. list-table::
@@ -692,263 +711,16 @@ The main causes of the size are:
 - The cell store keeps its descriptor, pass-2 and bank write queues and the 1,024-bit free bitmap in flops
   with wide read multiplexers.
 
-The hit map, its snapshot and the lateral test grow with ``MAP_SIDE`` squared. ``MAP_SIDE`` was therefore
-set to 6 after the first synthesis, the bottom of its range of 6 to 8 and the value nearest the first
-estimate. Throughput does
-not depend on it. Hold buffers at the macro inputs (about 4,100 from 816 inputs) and at the port flops, and
+The hit map, its snapshot and the lateral test grow with ``MAP_SIDE`` squared. ``MAP_SIDE`` is therefore
+6, the bottom of its range of 6 to 8 and the value nearest the first estimate. Throughput does not depend
+on it. Hold buffers at the macro inputs (about 4,100 from 816 inputs) and at the port flops, and
 repair buffers, come on top and are part of the growth allowed in the floorplan.
 
-ECO 1: saturation veto
-----------------------
+Earlier implementations
+-----------------------
 
-Release 1.3 adds one configuration bit, ``CTRL[1]`` (``sat_veto``), as a functional ECO on release 1.2's
-routed database. A saturated cluster has a clipped energy profile, so its layer maxima and valley are not
-measured and its longitudinal split is not trusted. With the bit set in the cluster's configuration, the
-longitudinal test fails for such a cluster (doc/interface.rst, "Longitudinal test"). ``rtl/``, ``tb/``, the
-constraints and the flow stay as released, so that ``make`` rebuilds release 1.2's database.
-
-The bit travels with the other configuration fields, so it takes effect at the same point, the cluster's
-entry into pass 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Change
-     - New flops
-   * - ``csu_ahb_regs``
-     - ``CTRL[1]`` behind the existing ``CTRL`` clock gate, read back on ``hrdata[1]``
-     - 1
-   * - ``csu_pkg``
-     - ``cfg_t`` gains ``sat_veto`` as its top field, so the other fields keep their bits and register names
-     - 0
-   * - ``u_cfg_cdc``
-     - source and destination words one bit wider (``transfer_data[46]``, ``dst_data[46]``)
-     - 2
-   * - ``csu_hist_ctrl``
-     - each side-table slot stores the bit at pass-1 start with its other settings
-     - 16
-   * - ``csu_split``
-     - ``cap_veto`` is captured with the other read fields, and the longitudinal flag also needs
-       ``!(cap_veto && cap_saturated)``
-     - 1
-
-Implementation
-~~~~~~~~~~~~~~
-
-- ``eco/eco1/`` holds the RTL and testbench changes as patches. ``make eco1-src`` applies them to a copy in
-  ``build/csu_eco1/src``, and a patch that does not apply stops the build. The copy is synthesized by the
-  flow's own script, and that netlist is the ECO's reference for equivalence.
-- Before the database is touched, the register names of both syntheses are compared. Only the 20 new
-  registers of ``eco/eco1/new_registers.txt`` may differ.
-- ``eco/eco1/eco1.tcl`` edits release 1.2's final database. The new flops take the names that synthesis
-  gives them. Each is clocked from the leaf net of a flop of the same clock gate and is stitched into the
-  scan chain just ahead of that flop. The two ``hclk`` flops therefore stay in the ``hclk`` segment at the
-  head of chain 0, ahead of its lockup latch. The logic (a 16:1 read multiplexer of AO22 cells, the
-  read-back term and one OA21 on the longitudinal flag) is written out cell by cell.
-- The database is filled. A new cell goes where a run of fill cells near its target covers it, and only
-  that fill is removed. No legalizer runs, so no release cell can move, and the stage stops if one moved or
-  changed.
-- The new and changed nets are routed globally and every net is timed on its global route. Slew and
-  capacitance are repaired on the new nets, and hold on the new and touched endpoints, with every other
-  endpoint cut and every old net and cell held, at the flow's 13 ps margin for the loss to extraction.
-- Fill goes back into the gaps before detailed routing, as in the flow, since decap placed after routing
-  can break spacing to M1 wires. The nets whose pins changed lose their wires and are routed again.
-- The flow's final stage then writes the ECO's database, netlist, abstract, parasitics and GDS in
-  ``build/csu_eco1``. ``eco/eco1/report.tcl`` times the new and touched endpoints in each mode from the
-  extracted parasitics, compares the clock arrival of the old sinks on the leaf nets that took new flops,
-  and traces the chain report from each ``scan_out``.
-- ``signoff/csu_eco1.toml`` includes the same locked limits, reads the patched RTL and testbench, and
-  freezes ports, pins, pin order, outline, placement and clock tree against release 1.2's final database.
-
-Own targets
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-   * - sign-off of the ECO database
-     - SIGNOFF PASS of ``csu_eco1`` and of its release run, every own check passing
-   * - release cells moved
-     - 0
-   * - cells added
-     - at most 200
-   * - worst setup at SS
-     - within 5 ps of release 1.2 (+20.3 ps)
-   * - hold at FF, both modes
-     - no negative slack, and +5 ps or more on every new or touched endpoint
-   * - scan
-     - all eight chains shift through the new flops
-
-Speed grade ``csu_1100``
-------------------------
-
-The speed grade runs ``clk`` at 909 ps (1.1 GHz) and is a second implementation of release 1.3's
-function, from synthesis to GDS, in release 1.3's outline, pins, macro placement and power grid, so that
-it drops into the same sector slot. Releases 1.2 and 1.3 stay as they are. ``hclk``, scan shift, the port
-budgets in ns, the uncertainties and the derates are the release's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.3
-     - ``csu_1100``
-   * - ``clk`` period, functional mode
-     - 1,000 ps
-     - 909 ps
-   * - RTL
-     - ``rtl/`` with ECO 1's patch
-     - the same copy
-   * - testbench
-     - ECO 1's patched bench, ``hclk`` at 2.5 ``clk`` periods
-     - the same, with ``hclk`` held at 2,500 ps
-   * - functional SDC
-     - ``constraints/csu_func.sdc``
-     - ``constraints/csu_1100_func.sdc``
-   * - crossing bound between ``clk`` and ``hclk``
-     - 1,000 ps
-     - 909 ps
-   * - scan ports in functional mode, ``rst_n`` bound
-     - 500 ps (half a period)
-     - 454.5 ps
-   * - outline, pins, macros, grid
-     - frozen at 259.20 x 172.80 um
-     - release 1.3's, through the release's scripts
-
-Budgets at 909 ps
-~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Budget inside the block
-   * - cell stream in, ``cell_ready`` out
-     - 909 - 650 - 30 = 229 ps, against 320 ps at 1.0 GHz
-   * - ``sub_data``, ``sub_valid`` out, ``sub_ready`` in
-     - 909 - 450 - 30 = 429 ps
-   * - AHB in and out
-     - 1,250 - 75 = 1,175 ps, unchanged
-   * - list walk, macro to pointer flop and pointer flop to macro
-     - 879 ps less the macro's 240 ps access with derate, or less its setup
-   * - register to register
-     - 879 ps, against 970 ps, so every path needs 91 ps more than at 1.0 GHz
-
-The port budgets stay in ns because they are the neighbours' own delays. The scan ports in functional mode
-and the ``rst_n`` bound are given as half a period, so they become 454.5 ps.
-
-Implementation
-~~~~~~~~~~~~~~
-
-- ``grade/csu_1100/`` holds the grade's design description, its bench patch, its settings and its tree
-  stage. ``make csu_1100`` copies ``rtl/`` and ``tb/``, applies ECO 1's two patches and the bench patch,
-  and runs the release's stages in ``build/csu_1100`` with the grade's settings, at four threads and six
-  for detailed routing.
-- Synthesis is the release's script on the patched copy. It maps for delay with no period target, so its
-  netlist does not depend on the clock.
-- The floorplan, pins, macros and power grid come from the release's scripts on the same outline, so the
-  footprint is release 1.3's by construction. Sign-off's ``frozen`` item compares ports, pins, pin order
-  and outline with release 1.3's final database, and ``scripts/check_floorplan.tcl`` compares every macro's
-  name, position and orientation with the release's placement.
-- The resizer's own order starts every setup repair with the threshold swap, and the release's power
-  recovery after routing returns every combinational cell with 60 ps of slack to a slower flavour. Only
-  setup-critical cones therefore end in LVT or SLVT.
-- The tree stage (``grade/csu_1100/cts.tcl``) runs the release's, and then moves the clock pins listed
-  below, gives the SLVT gate to every clock gate whose enable misses the setup margin, and repairs again.
-
-Useful skew
-~~~~~~~~~~~
-
-The release's tree, timed at 909 ps, leaves two classes that no data-path repair can close. The two
-cell-stream port clock gates take their enables from ``cell_valid`` and ``cell_data[99]`` through one AND3.
-Their clock pins sit about 120 ps ahead of the mean register arrival, and the gate's setup at SS is 67 ps,
-so the input had to settle about 4 ps before it arrives at the pin even with no logic at all. At 1.0 GHz
-the 91 ps more covered this. The other class is a set of port registers that the tree places late.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock pin
-     - Arrival against the mean, SS (ps)
-     - Target (ps)
-     - Reason
-   * - ``g_port[0]`` and ``g_port[1]`` clock gates of the ingest
-     - -121 and -123
-     - -80
-     - The enable from the port missed by 47 and 70 ps. The 49 capture flops of each gate move with it,
-       from a mean of -28 ps to about +6 ps, inside the port-register window of 45.45 ps.
-   * - ``cell_ready`` flop
-     - +38
-     - -20
-     - The output missed its 229 ps by 22 ps with the flop late in the tree.
-   * - ``sub_valid``, ``skid_valid`` and ``record_credit`` flops
-     - +48 to +76
-     - +20
-     - They sat outside the port-register window.
-   * - ``out_valid`` flops of both moment lanes
-     - about +76
-     - 0
-     - They launch 24-stage accumulate paths into ``acc_e``, which missed by 28 ps with every cell already
-       SLVT, while their own inputs had 381 ps of slack.
-
-A pin that is too early gets BUFx4 clock buffers in front of it, and one that is too late is moved up the
-tree, one buffer at a time. The new nets are marked as clock nets and held with their buffers, because the
-resizer otherwise removes such buffers as redundant. The hold of the moved flops is repaired with the rest.
-The arrivals are those of the release's tree at SS (runs 016 and 017).
-
-ECO stage
-~~~~~~~~~
-
-After the release's ECO stage, the grade runs one of its own on the routed database
-(``grade/csu_1100/eco.tcl``), ahead of the final stage.
-
-- Sign-off times each corner in a session of its own, so the SDC's ``at_mean_arrival`` takes the register
-  clock pin nearest that corner's mean. The flow loads both corners and reads the SDC before the
-  parasitics, and on the grade's tree it took a pin 20 ps earlier at SS than sign-off's. The input ports
-  then read 20 ps better than sign-off read them (run 019). The ECO reads the SDC once the parasitics are
-  in, with the pin nearest the slow corner's mean, and its worst setup before any edit equals sign-off's
-  to 0.1 ps. At FF that pin arrives 0.9 ps before the fast corner's own, so the ECO's input hold is 0.9 ps
-  pessimistic.
-- Setup is repaired by threshold, size and pin swaps to 8 ps. The resizer's buffering builds its trees from
-  global routes, which a routed database no longer matches (RSZ-0074), so it is left out.
-- A port clock gate whose enable still misses 3 ps gets a smaller skew buffer, and then one SLVT clock
-  buffer in front of its CLK pin.
-- Registers whose clock edge is slower than 60 ps at SS get an SLVT clock buffer each. Those are the
-  flops that the tree stage moved up the tree, 100 to 150 um from their new driver.
-- Hold is repaired to 5 ps. The cell-stream port registers behind the gates need about 57 ps at FF on a
-  path with some 30 ps between setup at SS and hold at FF, where the resizer's buffer costs too much at
-  SS (RSZ-0064). Each gets up to three SLVT buffers at its D pin, never one that takes setup below 3 ps,
-  since SLVT buffers give the most delay at FF for their delay at SS.
-- The skew buffers of the tree stage were held before their supply pins were connected, which
-  ``global_connect`` then skipped. The ECO connects them first.
-
-Changed cells are legalized with the rest locked, their nets are routed again, and threshold swaps on
-the extracted parasitics take back what the new wires move.
-
-Own targets
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-   * - sign-off of the grade
-     - SIGNOFF PASS of ``csu_1100`` and of its release run, every own check passing on its database
-   * - setup at SS with ``clk`` at 909 ps, extracted
-     - no negative slack
-   * - hold at FF, both modes
-     - no negative slack
-   * - footprint
-     - ports, pins, pin order and outline of release 1.3, and its macro positions and orientations
-   * - utilization
-     - 53% ± 1 on the final database, with the cell area added over release 1.3 given by kind
-   * - SLVT share
-     - at most 32% of cells
-   * - idle and partial power
-     - at most 15% and 45% of the grade's full load, all three at 909 ps
-   * - full-load power
-     - given beside release 1.3's, with the clock tree and gates, registers and logic apart
+ECO 1 added the saturation veto as a functional ECO on the routed database of release 1.2's RTL, and the
+speed grade ``csu_1100`` implemented release 1.3's RTL with ``clk`` at 909 ps. Their files
+(``eco/eco1/``, ``grade/csu_1100/``, ``constraints/csu_1100_func.sdc``, ``signoff/csu_eco1.toml`` and
+``signoff/csu_1100.toml``) stay in the tree outside the build and CI, and run at commit dc5f599. Their
+records are runs 014 to 019.

@@ -3,29 +3,28 @@ Known weaknesses
 
 - The design is about twice the first estimate of 52,000 cells (run 001). The split decision's one-stage
   map comparisons, the pass-1 bins with their snapshot and the cell store's queues in flip-flops drive it.
-  The plan now takes the frozen RTL's 97,000 as the planned size.
+  The plan takes the frozen RTL's 97,000 as the planned size.
 - One mutant of the sign-off draw survives. It clocks the split's decision-queue entry 0 on the falling
-  edge, which changes nothing in a cycle-based simulation since its inputs hold for the whole cycle. The
-  one-block leak of bank 2 (row 53) that survived in release 1.0 is caught by the ``full_buffer`` run since
-  release 1.1, because ``cell_ready`` then falls one edge before the buffer term of the interface
-  specification says.
+  edge, which changes nothing in a cycle-based simulation because its inputs hold for the whole cycle. A
+  one-block leak of bank 2 (row 53) is caught by the ``full_buffer`` run, because ``cell_ready`` then
+  falls one edge before the buffer term of the interface specification says.
 - The testbench sees the ports only, so it cannot tell in which bank a block lands. The bank write-queue
   case rests on the cell store's assertion that no queue overflows. The exact fall of ``cell_ready`` in the
   ``full_buffer`` run rests on the specification's statement that the banks stay balanced in that setting.
   It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
-- The bench now has twelve runs, the most that sign-off allows, so a further case must extend a run.
+- The bench has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
 - The ``rtl`` check proves all but 9 of 50,206 compare points. Those 9 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
-- 3,459 hold buffers remain (run 012), against release 1.2's target of 3,000. 1,850 of them sit on 587
+- 3,459 hold buffers remain (run 012), against the target of 3,000. 1,850 of them sit on 587
   SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
   that took fewer took utilization below 52% (run 011).
-- Standard cells draw 25.429 mW at full load (run 012), against release 1.2's target of 24.69 mW. The
+- Standard cells draw 25.429 mW at full load (run 012), against the target of 24.69 mW. The
   clock tree, 6.67 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
-  above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO's LVT to
-  RVT step for power ended 0.3 ps under its 20 ps setup floor and was undone whole, so only the SLVT to LVT
-  swaps stand. A revert limited to the paths under the floor was not tried.
-- The ECO ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
+  above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO stage's LVT
+  to RVT step for power ends 0.3 ps under its 20 ps setup floor (run 012) and is undone whole, so only the
+  SLVT to LVT swaps stand. A revert limited to the paths under the floor was not tried.
+- The ECO stage ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
   which is fewer than it places (2,677). ``scripts/hold_buffers.tcl`` counts the instances.
 - The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
@@ -40,33 +39,10 @@ Known weaknesses
   SS; run 012, ``make input-hold`` and sign-off), against a budget that assumes no arrival before the mean
   clock arrival. The top must check its earliest AHB arrivals against these figures (integration notes,
   Ports and budgets).
-- ECO 1: the bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any
-  single point in close order. A cluster that closes within about 44 cycles of a ``CTRL`` write or of the
-  end of ``hresetn`` may use either setting. The veto shows only on purpose-built saturated clusters, and the
+- The bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any single
+  point in close order. A cluster that closes within about 44 cycles of a ``CTRL`` write or of the end of
+  ``hresetn`` may use either setting. The veto shows only on purpose-built saturated clusters, and the
   mutant that reads the bit from side-table slot 0 is caught by the ``fabric_reset`` run alone.
-- ECO 1: with a ``CTRL`` write in the first ``hclk`` cycle after ``hresetn``, the specification does not say
+- With a ``CTRL`` write in the first ``hclk`` cycle after ``hresetn``, the specification does not say
   whether the reset values reach the core on their own first. The bench accepts either.
-- ECO 1: the own power checks run the released bench's workload, in which ``sat_veto`` stays 0. Sign-off's
-  ``power`` runs the patched bench.
-- The grade: the bench's clock runs at 910 ps when asked for 909 ps, because the half period of 454.5 ps
-  rounds to 455 ps at the bench's 1 ps precision. Sign-off's bench check allows 1%, but the grade's power
-  is measured about 0.1% low.
-- The grade: ECO 1's twelve fault patches name ECO 1's copy, so the grade's configuration lists no
-  ``[[fault]]``. Its RTL is the same copy, which ``csu_eco1`` checks.
-- The grade: useful skew is given pin by pin in ``grade/csu_1100/settings.mk``, from the release's tree. A
-  change that moves the tree needs the list read again (runs 016 and 017).
-- ``make signoff`` runs out of memory with three sign-off runs and their own checks at once on 48 GB, so it
-  signs off two at a time (run 018).
-- The grade: the flow's stages load both corners and read the SDC before the parasitics, so the SDC's
-  ``at_mean_arrival`` takes one reference pin for both corners, where sign-off takes one a corner. On the
-  grade's tree that read the input ports 20 ps better at SS than sign-off did (run 019). Only the grade's
-  ECO stage times with sign-off's pin, and the figures that the earlier stages and the final report print
-  for port paths are off by that much.
-- The grade: the tree stage holds its skew buffers before their supply pins are connected, and the
-  grade's ECO stage connects them. A database taken from the tree stage to global route has them open.
-- The grade's ECO stage takes the release ECO's procedures out of ``flow/eco.tcl`` by pattern, so that
-  the release's script stays as released. A change of a procedure's layout there stops the grade's stage.
-- ``make signoff`` builds release 1.2 and the grade side by side, and their detailed routes take about
-  20 GB each. With other work beside it the first run from an empty folder ran out of memory (run 019).
-- The grade's enables and port registers end with little margin: the ``g_port[1]`` enable misses by
-  19.7 ps, and hold at FF is +2.9 ps on the port registers (run 019).
+- The power figures come from the ``workload`` run, in which ``sat_veto`` stays 0.
