@@ -26,7 +26,7 @@ the clock period ``BENCH_PERIOD_NS`` (``design.json`` and 1.0 ns unless set).
    * - ``scripts/utilization.tcl``
      - utilization against 53%
    * - ``scripts/operand_isolation.sh``
-     - no change of a lane's multiplier operands (moment-lane stages 1 and 2, ``a1_u``, ``a1_w``, the cluster's shared ``delta_col`` and ``delta_row``, and the ``a2`` products) in a cycle in which that lane holds no cell, with each lane's cells counted from the beats that enter pass 2, partial-load run of the final netlist
+     - no change of a lane's multiplier operands (moment-lane stages 1 and 2, ``a1_u``, ``a1_w``, the lane's copies of the cluster's ``delta_col`` and ``delta_row``, and the ``a2`` products) in a cycle in which that lane holds no cell, with each lane's cells counted from the beats that enter pass 2, partial-load run of the final netlist
    * - ``scripts/check_floorplan.tcl``
      - the frozen outline exactly, macros, keep-outs, pin sides, scan flops and chains, routing layers, and with ``MACRO_REFERENCE_ODB`` set, every macro's name, position and orientation against that database
    * - ``scripts/check_views.tcl``

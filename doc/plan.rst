@@ -653,8 +653,10 @@ returns its scan input inverted, and one of even length (chains 6 and 7) returns
 Operand isolation and Vt mix
 ----------------------------
 
-The operand registers of the pass-2 multipliers load only on their lane's valid, so on a cycle without a
-valid cell in a lane none of that lane's operands change.
+Every operand register of the pass-2 multipliers belongs to one lane and loads only on that lane's valid,
+so on a cycle without a valid cell in a lane none of that lane's operands change. The assignment stage keeps
+its own copy of the cluster's ``delta_col`` and ``delta_row`` in each lane for this reason, since the
+cluster's register loads at a first beat whose second lane may be empty.
 
 LVT and RVT cells are used freely. SLVT is kept to the critical paths (the walk loop, the pass-1 bin and
 the products) and must stay at or below 32% of cells, counted on the final netlist.

@@ -235,6 +235,8 @@ module csu_pass2
   for (genvar l = 0; l < 2; l++) begin : g_assign
     logic signed [11:0] a1_u;
     logic signed [11:0] a1_w;
+    logic signed [3:0]  a1_delta_col;             // own copy, so that an empty lane's multiplier holds
+    logic signed [3:0]  a1_delta_row;
     logic               a1_above;
     logic signed [15:0] a2_col_term;
     logic signed [15:0] a2_row_term;
@@ -268,14 +270,16 @@ module csu_pass2
     );
 
     always_ff @(posedge a1_clk) begin
-      a1_u     <= 12'(lane_cell[l].x) * 12'sd2 - split_now.mid_x;
-      a1_w     <= 12'(lane_cell[l].y) * 12'sd2 - split_now.mid_y;
-      a1_above <= lane_cell[l].layer > split_now.layer;
+      a1_u         <= 12'(lane_cell[l].x) * 12'sd2 - split_now.mid_x;
+      a1_w         <= 12'(lane_cell[l].y) * 12'sd2 - split_now.mid_y;
+      a1_delta_col <= split_now.delta_col;
+      a1_delta_row <= split_now.delta_row;
+      a1_above     <= lane_cell[l].layer > split_now.layer;
     end
 
     always_ff @(posedge a2_clk) begin
-      a2_col_term <= 16'(split_cluster.delta_col) * 16'(a1_u);
-      a2_row_term <= 16'(split_cluster.delta_row) * 16'(a1_w);
+      a2_col_term <= 16'(a1_delta_col) * 16'(a1_u);
+      a2_row_term <= 16'(a1_delta_row) * 16'(a1_w);
       a2_lateral  <= split_cluster.kind == SPLIT_LAT;
       a2_upper    <= split_cluster.kind == SPLIT_LONG && a1_above;
     end

@@ -75,10 +75,9 @@ pointer_width=$width
 # OPERAND GROUPS
 # Stage 1 loads at the edge that takes the beat, and stage 2 one edge later. The moment lane
 # squares x, y and z in stage 1 and multiplies E by x, y, z, r2 and z2 in stage 2. The assignment
-# multiplies a1_u and a1_w by the cluster's delta_col and delta_row, and a2_col_term and a2_row_term
-# hold the products. Both lanes share the cluster's deltas (split_cluster bits 31 to 24), so the
-# deltas join each lane's groups and count against that lane's own empty cycles. Synthesis
-# names the sign flops of s2_x and s2_y after the product rows that they feed (ex_rows, ey_rows).
+# multiplies a1_u and a1_w by the lane's copies of the cluster's delta_col and delta_row, and
+# a2_col_term and a2_row_term hold the products. Synthesis names the sign flops of s2_x and s2_y
+# after the product rows that they feed (ex_rows, ey_rows).
 names=()
 stages=()
 expressions=()
@@ -96,7 +95,7 @@ for lane in 0 1; do
   add_group "lane $lane" "s1 operands" 1 "${lane_path}s1_(e|x|y|z)\\[[0-9]+\\]_reg"
   add_group "lane $lane" "s2 operands" 2 "${lane_path}(s2_(e|x|y|z|r2|z2)|ex_rows|ey_rows)\\[[0-9]+\\]_reg"
   add_group "lane $lane" "a1_u and a1_w" 1 "${assign_path}a1_(u|w)\\[[0-9]+\\]_reg"
-  add_group "lane $lane" "cluster deltas" 1 "${pass2}split_cluster\\[(2[4-9]|3[01])\\]_reg"
+  add_group "lane $lane" "cluster deltas" 1 "${assign_path}a1_delta_(col|row)\\[[0-9]+\\]_reg"
   add_group "lane $lane" "a2 products" 2 "${assign_path}a2_(col|row)_term\\[[0-9]+\\]_reg"
 done
 groups=${#names[@]}
