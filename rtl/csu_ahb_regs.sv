@@ -6,6 +6,7 @@ module csu_ahb_regs
 ) (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        fabric_rst_n,            // hresetn through a two-flop synchronizer
   input  logic        scan_en,
 
   // AHB-LITE SLAVE
@@ -61,7 +62,7 @@ module csu_ahb_regs
   assign access = hsel && hready && htrans[1];
   assign mapped = haddr[11:6] == 6'd0;
 
-  // hresetn is synchronous to hclk and is used as it is, so the first access after it ends is served.
+  // The access flops take hresetn as it is, so the first access after its release is served.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       read_pending  <= 1'b0;
@@ -93,6 +94,12 @@ module csu_ahb_regs
   logic [2:0]  map_shift;
   logic [15:0] idle_limit;
   logic [7:0]  lat_min;
+  logic ctrl_write;
+  logic threshold_write;
+  logic valley_write;
+  logic map_shift_write;
+  logic idle_limit_write;
+  logic lat_min_write;
   logic ctrl_load;
   logic threshold_load;
   logic valley_load;
@@ -108,12 +115,21 @@ module csu_ahb_regs
 
   assign reset_value = CFG_RESET;
 
-  assign ctrl_load       = !hresetn || (write_pending && index == REG_CTRL);
-  assign threshold_load  = !hresetn || (write_pending && index == REG_THRESHOLD);
-  assign valley_load     = !hresetn || (write_pending && index == REG_VALLEY);
-  assign map_shift_load  = !hresetn || (write_pending && index == REG_MAP_SHIFT);
-  assign idle_limit_load = !hresetn || (write_pending && index == REG_IDLE_LIMIT);
-  assign lat_min_load    = !hresetn || (write_pending && index == REG_LAT_MIN);
+  assign ctrl_write       = write_pending && index == REG_CTRL;
+  assign threshold_write  = write_pending && index == REG_THRESHOLD;
+  assign valley_write     = write_pending && index == REG_VALLEY;
+  assign map_shift_write  = write_pending && index == REG_MAP_SHIFT;
+  assign idle_limit_write = write_pending && index == REG_IDLE_LIMIT;
+  assign lat_min_write    = write_pending && index == REG_LAT_MIN;
+
+  // The gates open on the synchronized reset, because hresetn may fall at any time and would cut a clock
+  // pulse short. The first access after the release meets the last reset load, and its write wins.
+  assign ctrl_load       = !fabric_rst_n || ctrl_write;
+  assign threshold_load  = !fabric_rst_n || threshold_write;
+  assign valley_load     = !fabric_rst_n || valley_write;
+  assign map_shift_load  = !fabric_rst_n || map_shift_write;
+  assign idle_limit_load = !fabric_rst_n || idle_limit_write;
+  assign lat_min_load    = !fabric_rst_n || lat_min_write;
 
   csu_clock_gate u_ctrl_gate (
     .clk         (hclk),
@@ -123,8 +139,8 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge ctrl_gated_clk) begin
-    enable   <= hresetn ? hwdata[0] : reset_value.enable;
-    sat_veto <= hresetn ? hwdata[1] : reset_value.sat_veto;
+    enable   <= ctrl_write ? hwdata[0] : reset_value.enable;
+    sat_veto <= ctrl_write ? hwdata[1] : reset_value.sat_veto;
   end
 
   csu_clock_gate u_threshold_gate (
@@ -135,7 +151,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge threshold_gated_clk) begin
-    threshold <= hresetn ? hwdata[15:0] : reset_value.threshold;
+    threshold <= threshold_write ? hwdata[15:0] : reset_value.threshold;
   end
 
   csu_clock_gate u_valley_gate (
@@ -146,7 +162,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge valley_gated_clk) begin
-    valley <= hresetn ? hwdata[1:0] : reset_value.valley;
+    valley <= valley_write ? hwdata[1:0] : reset_value.valley;
   end
 
   csu_clock_gate u_map_shift_gate (
@@ -157,7 +173,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge map_shift_gated_clk) begin
-    map_shift <= hresetn ? hwdata[2:0] : reset_value.map_shift;
+    map_shift <= map_shift_write ? hwdata[2:0] : reset_value.map_shift;
   end
 
   csu_clock_gate u_idle_limit_gate (
@@ -168,7 +184,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge idle_limit_gated_clk) begin
-    idle_limit <= hresetn ? hwdata[15:0] : reset_value.idle_limit;
+    idle_limit <= idle_limit_write ? hwdata[15:0] : reset_value.idle_limit;
   end
 
   csu_clock_gate u_lat_min_gate (
@@ -179,7 +195,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge lat_min_gated_clk) begin
-    lat_min <= hresetn ? hwdata[7:0] : reset_value.lat_min;
+    lat_min <= lat_min_write ? hwdata[7:0] : reset_value.lat_min;
   end
 
   assign cfg.sat_veto   = sat_veto;

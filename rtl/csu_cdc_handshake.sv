@@ -1,6 +1,7 @@
 // Four-phase request and acknowledge handshake that carries a register set to another clock, over and over.
 module csu_cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH   = 32,
+  parameter int HOLDOFF = 31                   // source cycles after a source reset
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
@@ -14,20 +15,22 @@ module csu_cdc_handshake #(
 
   // A source reset can cut a request short after it has entered the destination synchronizer, and the
   // destination may still load and acknowledge it a few of its own cycles later. The source therefore waits
-  // HOLDOFF cycles after its reset before it looks at the acknowledge again, which covers a destination clock
-  // up to about seven times slower than the source clock.
-  localparam logic [4:0] HOLDOFF = 5'd31;
+  // HOLDOFF cycles after its reset before it looks at the acknowledge again. HOLDOFF must cover two source
+  // cycles and four destination cycles. Both resets must come out of synchronizers of their own clocks,
+  // because they reach the enables of the clock gates.
+  localparam int COUNT_BITS = $clog2(HOLDOFF + 1);
+  localparam logic [COUNT_BITS-1:0] HOLDOFF_END = COUNT_BITS'(HOLDOFF);
 
-  logic             req;
-  logic             ack;
-  logic             ack_sync;
-  logic             req_sync;
-  logic [4:0]       holdoff_count;
-  logic             start;
-  logic             load;
-  logic             src_gated_clk;
-  logic             dst_gated_clk;
-  logic [WIDTH-1:0] transfer_data;
+  logic                  req;
+  logic                  ack;
+  logic                  ack_sync;
+  logic                  req_sync;
+  logic [COUNT_BITS-1:0] holdoff_count;
+  logic                  start;
+  logic                  load;
+  logic                  src_gated_clk;
+  logic                  dst_gated_clk;
+  logic [WIDTH-1:0]      transfer_data;
 
   // SOURCE
   csu_sync u_ack_sync (
@@ -36,7 +39,7 @@ module csu_cdc_handshake #(
     .sync_out (ack_sync)
   );
 
-  assign start = src_rst_n && !req && !ack_sync && holdoff_count == HOLDOFF;
+  assign start = src_rst_n && !req && !ack_sync && holdoff_count == HOLDOFF_END;
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
@@ -48,8 +51,8 @@ module csu_cdc_handshake #(
       end else if (ack_sync) begin
         req <= 1'b0;
       end
-      if (holdoff_count != HOLDOFF) begin
-        holdoff_count <= holdoff_count + 5'd1;
+      if (holdoff_count != HOLDOFF_END) begin
+        holdoff_count <= holdoff_count + 1'b1;
       end
     end
   end

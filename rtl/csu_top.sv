@@ -37,6 +37,7 @@ module csu_top #(
   import csu_pkg::*;
 
   logic    core_rst_n;
+  logic    fabric_rst_n;
   cfg_t    cfg_fabric;
   cfg_t    cfg_core;
   logic    cfg_loaded;
@@ -54,40 +55,49 @@ module csu_top #(
   // Chains are stitched after placement.
   assign scan_out = '0;
 
-  // RESET
+  // RESETS
   csu_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_pin_n (rst_n),
     .rst_n     (core_rst_n)
   );
 
+  // hresetn may be asserted asynchronously, so clock-gate enables and handshake flops take it synchronized.
+  csu_sync u_hreset_sync (
+    .clk      (hclk),
+    .async_in (hresetn),
+    .sync_out (fabric_rst_n)
+  );
+
   // REGISTERS AND HANDSHAKES
   csu_ahb_regs #(
     .MAP_SIDE (MAP_SIDE)
   ) u_regs (
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .scan_en   (scan_en),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (hreadyout),
-    .hrdata    (hrdata),
-    .hresp     (hresp),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
     .cfg           (cfg_fabric),
     .status        (status_fabric),
     .status_loaded (status_loaded)
   );
 
   csu_cdc_handshake #(
-    .WIDTH ($bits(cfg_t))
+    .WIDTH   ($bits(cfg_t)),
+    .HOLDOFF (6)                                // 2 hclk + 4 clk cycles, clk no slower than hclk: 2 + 4 x 1
   ) u_cfg_cdc (
     .src_clk    (hclk),
-    .src_rst_n  (hresetn),
+    .src_rst_n  (fabric_rst_n),
     .src_data   (cfg_fabric),
     .dst_clk    (clk),
     .dst_rst_n  (core_rst_n),
@@ -97,13 +107,14 @@ module csu_top #(
   );
 
   csu_cdc_handshake #(
-    .WIDTH ($bits(status_t))
+    .WIDTH   ($bits(status_t)),
+    .HOLDOFF (31)                               // 2 clk + 4 hclk cycles, hclk up to 7.25 clk: 2 + 4 x 7.25
   ) u_status_cdc (
     .src_clk    (clk),
     .src_rst_n  (core_rst_n),
     .src_data   (status_core),
     .dst_clk    (hclk),
-    .dst_rst_n  (hresetn),
+    .dst_rst_n  (fabric_rst_n),
     .scan_en    (scan_en),
     .dst_data   (status_fabric),
     .dst_loaded (status_loaded)
