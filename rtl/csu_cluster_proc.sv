@@ -37,7 +37,8 @@ module csu_cluster_proc
   logic                              cluster_done;
 
   // HISTOGRAM CONTROL TO SPLIT
-  logic                              capture_release;
+  logic                              capture_ready;
+  logic                              profile_release;
   logic                              read_valid;
   logic [1:0]                        read_word;
   logic [HIST_W-1:0]                 read_data;
@@ -102,7 +103,8 @@ module csu_cluster_proc
     .snap_load       (snap_load),
     .snapshot        (snapshot),
     .snap_saturated  (snap_saturated),
-    .capture_release (capture_release),
+    .capture_ready   (capture_ready),
+    .profile_release (profile_release),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_data       (read_data),
@@ -133,7 +135,8 @@ module csu_cluster_proc
     .read_seed_y        (read_seed_y),
     .read_saturated     (read_saturated),
     .read_veto          (read_veto),
-    .capture_release    (capture_release),
+    .capture_ready      (capture_ready),
+    .profile_release    (profile_release),
     .decision_valid     (decision_valid),
     .decision_kind      (decision_kind),
     .decision_layer     (decision_layer),

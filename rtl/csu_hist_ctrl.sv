@@ -23,7 +23,8 @@ module csu_hist_ctrl
   input  logic                              snap_saturated,
 
   // READ-BACK
-  input  logic                              capture_release,
+  input  logic                              capture_ready,
+  input  logic                              profile_release,
   output logic                              read_valid,
   output logic [1:0]                        read_word,
   output logic [HIST_W-1:0]                 read_data,
@@ -113,22 +114,24 @@ module csu_hist_ctrl
 
   // PORT SCHEDULE
   // Snapshot writes take the port first and always finish in four cycles,
-  // which pass 1 relies on to space its snapshots. Reads fill the gaps.
+  // which pass 1 relies on to space its snapshots. Reads fill the gaps. The
+  // map words of the next cluster may follow at once, but its profile words
+  // wait until the split has released the profile of the one before.
   logic        write_active;
   logic [1:0]  write_word;
   logic        writing;
   logic [1:0]  write_word_now;
   logic        read_active;
   logic [1:0]  next_word;
-  logic        occupied;
+  logic        profile_held;
   logic        read_go;
   logic        read_start;
   logic [SLOT_W-1:0] read_slot_q;
 
   assign writing        = snap_load || write_active;
   assign write_word_now = snap_load ? 2'd0 : write_word;
-  assign read_start     = !read_active && !occupied && written != '0;
-  assign read_go        = !writing && (read_active || read_start);
+  assign read_start     = !read_active && capture_ready && written != '0;
+  assign read_go        = !writing && (read_start || (read_active && !(next_word == 2'd2 && profile_held)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,7 +139,7 @@ module csu_hist_ctrl
       write_word   <= '0;
       read_active  <= 1'b0;
       next_word    <= '0;
-      occupied     <= 1'b0;
+      profile_held <= 1'b0;
       start_slot   <= '0;
       snap_slot    <= '0;
       read_slot    <= '0;
@@ -161,10 +164,10 @@ module csu_hist_ctrl
       if (read_go && next_word == 2'd3) begin
         read_slot <= read_slot + SLOT_W'(1);
       end
-      if (read_go && read_start) begin
-        occupied <= 1'b1;
-      end else if (capture_release) begin
-        occupied <= 1'b0;
+      if (read_go && next_word == 2'd3) begin
+        profile_held <= 1'b1;
+      end else if (profile_release) begin
+        profile_held <= 1'b0;
       end
 
       if (cluster_start) begin

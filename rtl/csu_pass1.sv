@@ -356,11 +356,13 @@ module csu_pass1
     .gated_clk   (snap_clk)
   );
 
+  // The hit map goes in words 0 and 1, ahead of the profile, because the
+  // split frees its copy of the map first.
   always_ff @(posedge snap_clk) begin
-    snapshot[0]    <= profile[15:0];
-    snapshot[1]    <= profile[31:16];
-    snapshot[2]    <= hits_padded[HIST_W-1:0];
-    snapshot[3]    <= hits_padded[2*HIST_W-1:HIST_W];
+    snapshot[0]    <= hits_padded[HIST_W-1:0];
+    snapshot[1]    <= hits_padded[2*HIST_W-1:HIST_W];
+    snapshot[2]    <= profile[15:0];
+    snapshot[3]    <= profile[31:16];
     snap_saturated <= saturated_now;
   end
 

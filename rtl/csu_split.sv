@@ -20,7 +20,8 @@ module csu_split
   input  logic signed [8:0]   read_seed_y,
   input  logic                read_saturated,
   input  logic                read_veto,
-  output logic                capture_release,
+  output logic                capture_ready,
+  output logic                profile_release,
 
   // DECISIONS
   output logic                decision_valid,
@@ -87,7 +88,6 @@ module csu_split
   logic signed [8:0]                 cap_seed_y;
   logic                              cap_saturated;
   logic                              cap_veto;
-  logic                              capture_full;
   logic                              cap_side_clk;
 
   for (genvar w = 0; w < HIST_WORDS; w++) begin : g_capture
@@ -129,14 +129,13 @@ module csu_split
   logic [LAYERS-1:0][15:0] profile;
   logic [BINS-1:0][7:0]    hits;
 
-  assign profile = {capture[1], capture[0]};
-  assign hits    = (BINS * 8)'({capture[3], capture[2]});
+  assign hits    = (BINS * 8)'({capture[1], capture[0]});
+  assign profile = {capture[3], capture[2]};
 
   // LAYER AND MAP MAXIMA
-  // Only one cluster is between the maxima and the decision at a time, so a
-  // later stage may read an earlier stage's registers.
+  // Clusters enter at least eight cycles apart, so a later stage may read the
+  // registers of an earlier one.
   logic fire;
-  logic busy;
   logic f_valid;
   logic m1_valid;
   logic m2_valid;
@@ -146,8 +145,12 @@ module csu_split
   logic v1_valid;
   logic v2_valid;
   logic [2:0] queue_count;
+  logic [2:0] decisions;                       // from the first word to the pop
 
-  assign fire = capture_full && !busy && queue_count != 3'(QUEUE_DEPTH);
+  // A cluster is read only with a queue entry kept for its decision, so it
+  // enters the maxima on the cycle after its last word and the next cluster's
+  // map words can follow its own without a gap.
+  assign capture_ready = decisions != 3'(QUEUE_DEPTH);
 
   logic [LAYERS-1:0] rise;
   logic [LAYERS-1:0] layer_peak;
@@ -319,6 +322,11 @@ module csu_split
     map_m4   <= merge(map_m3[0], map_m3[1]);
   end
 
+  // V1 is the last stage to read the profile and the seed. They are released
+  // two cycles early, because the next profile word takes two cycles from the
+  // release to the capture and lands on the edge at which V1 loads.
+  assign profile_release = m3_valid;
+
   // VALLEY RANGE AND CENTRE COLUMNS
   logic [4:0]  peak_a;
   logic [4:0]  peak_b;
@@ -344,6 +352,7 @@ module csu_split
   logic signed [3:0] v0_delta_row;
   logic signed [4:0] v0_sum_col;
   logic signed [4:0] v0_sum_row;
+  logic              v0_saturated;
   logic              v0_clk;
 
   csu_clock_gate u_gate_v0 (
@@ -366,10 +375,10 @@ module csu_split
     v0_delta_row    <= 4'(row_b) - 4'(row_a);
     v0_sum_col      <= 5'(col_a) + 5'(col_b) - 5'(2 * HALF - 1);
     v0_sum_row      <= 5'(row_a) + 5'(row_b) - 5'(2 * HALF - 1);
+    v0_saturated    <= cap_saturated;
   end
 
   // VALLEY BY GROUPS OF FOUR AND CENTRE MIDPOINT
-  // The capture is released here, since V1 is the last stage to read it.
   low_t               v1_low [8];
   logic signed [11:0] v1_mid_x;
   logic signed [11:0] v1_mid_y;
@@ -392,8 +401,6 @@ module csu_split
     v1_mid_x <= 12'(cap_seed_x) * 12'sd2 + (12'(v0_sum_col) <<< cap_shift) - 12'sd1;
     v1_mid_y <= 12'(cap_seed_y) * 12'sd2 + (12'(v0_sum_row) <<< cap_shift) - 12'sd1;
   end
-
-  assign capture_release = v0_valid;
 
   // VALLEY OF THE GROUPS
   low_t v2_low [2];
@@ -448,7 +455,7 @@ module csu_split
   assign pushed.delta_row = v0_delta_row;
   assign pushed.mid_x     = v1_mid_x;
   assign pushed.mid_y     = v1_mid_y;
-  assign pushed.saturated = cap_saturated;
+  assign pushed.saturated = v0_saturated;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic      entry_clk;
@@ -481,8 +488,7 @@ module csu_split
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_full <= 1'b0;
-      busy         <= 1'b0;
+      fire         <= 1'b0;
       f_valid      <= 1'b0;
       m1_valid     <= 1'b0;
       m2_valid     <= 1'b0;
@@ -494,17 +500,9 @@ module csu_split
       write_ptr    <= '0;
       read_ptr     <= '0;
       queue_count  <= '0;
+      decisions    <= '0;
     end else begin
-      if (read_valid && read_word == 2'd3) begin
-        capture_full <= 1'b1;
-      end else if (fire) begin
-        capture_full <= 1'b0;
-      end
-      if (fire) begin
-        busy <= 1'b1;
-      end else if (v2_valid) begin
-        busy <= 1'b0;
-      end
+      fire     <= read_valid && read_word == 2'd3;
       f_valid  <= fire;
       m1_valid <= f_valid;
       m2_valid <= m1_valid;
@@ -520,14 +518,19 @@ module csu_split
         read_ptr <= read_ptr + 2'd1;
       end
       queue_count <= queue_count + 3'(v2_valid) - 3'(decision_pop);
+      decisions   <= decisions + 3'(read_valid && read_word == 2'd0) - 3'(decision_pop);
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read_valid && read_word == 2'd0 && capture_full))
-        else $error("histogram words arrived before the capture was free");
+      assert (!(read_valid && read_word[1] && (fire || f_valid || m1_valid || m2_valid || m3_valid || m4_valid)))
+        else $error("profile word arrived before V1 had taken the previous profile");
+      assert (!(fire && (f_valid || m1_valid || m2_valid || m3_valid || m4_valid || v0_valid || v1_valid)))
+        else $error("cluster entered the maxima less than eight cycles after the previous one");
+      assert (!(v2_valid && queue_count == 3'(QUEUE_DEPTH)))
+        else $error("decision pushed into a full queue");
       assert (!(decision_pop && queue_count == '0))
         else $error("decision taken from an empty queue");
     end
