@@ -18,8 +18,9 @@ module csu_tb;
   localparam logic [11:0] ADDR_PARAM      = 12'h038;
   localparam logic [31:0] ID_VALUE        = 32'h4353_5501;
 
-  localparam int RESET_GRACE = 5;              // negedges after rst_n falls, allows a three-flop synchronizer
-  localparam int READY_AFTER_RESET = 100;      // cycles from rst_n release to cell_ready, about 20 nominal
+  localparam int IDLE_RECORD_CYCLES = 1000;    // from an idle close to its record, sorter ready
+  localparam int RESET_GRACE = 4;              // negedges after rst_n falls, the fourth samples edge 4
+  localparam int READY_AFTER_RESET = 40;       // cycles from the core leaving reset to cell_ready
 
   // CLOCKS AND RESETS
   real  clk_period;
@@ -126,6 +127,7 @@ module csu_tb;
   longint     longest_ready_low = 0;
 
   bit         watch_first_ready = 0;
+  bit         reset_probe = 0;                 // sorter ready at edges 3 and 4 of rst_n
   longint     first_ready_edge = -1;
   int         latency_tag = -1;
   longint     latency_last_edge = -1;
@@ -215,6 +217,8 @@ module csu_tb;
       1: sub_ready = checking && ($urandom_range(99) < sorter_percent);
       default: sub_ready = 0;
     endcase
+    if (reset_probe && !rst_n && reset_low_cycles >= 3)
+      sub_ready = 1;
     if (checking && valid_sample && (rst_n || reset_low_cycles < RESET_GRACE))
       sub_valid_seen = 1;
     if (checking && valid_sample && sub_ready && (rst_n || reset_low_cycles < RESET_GRACE)) begin
@@ -246,6 +250,14 @@ module csu_tb;
     transfer = cell_valid && ready_sample;
     if (!cell_valid || transfer)
       holding = 0;
+
+    // no handshake once the core enters reset
+    if (checking && !rst_n && (reset_low_cycles == 3 || reset_low_cycles == 4)) begin
+      if (transfer)
+        bench_fail($sformatf("cell transfer at edge %0d after rst_n fell", reset_low_cycles));
+      if (valid_sample && sub_ready)
+        bench_fail($sformatf("record taken at edge %0d after rst_n fell", reset_low_cycles));
+    end
 
     if (ready_sample || !model_enabled)
       ready_low_run = 0;
@@ -527,17 +539,6 @@ module csu_tb;
   // WAITS
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
-  endtask
-
-  task automatic wait_ready(int limit, string where);
-    int waited;
-    waited = 0;
-    while (!cell_ready && waited < limit) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (!cell_ready)
-      bench_fail($sformatf("cell_ready still low %0d cycles %s", limit, where));
   endtask
 
   task automatic wait_closed(int limit, string where);
@@ -877,8 +878,27 @@ module csu_tb;
   endfunction
 
   // RUN CONTROL
+  // The core leaves reset at the third edge after the release, which is the edge count at the call plus 3.
+  task automatic wait_ready_after_reset(longint release_edge, string where);
+    longint waited;
+    while (!cell_ready && edge_count < release_edge + 3 + READY_AFTER_RESET + 8)
+      @(negedge clk);
+    waited = edge_count - release_edge - 3;
+    $display("cell_ready %0d cycles after the core left reset %s", waited, where);
+    if (!cell_ready || waited > READY_AFTER_RESET)
+      bench_fail($sformatf("cell_ready first high %0d cycles after the core left reset %s, bound %0d", waited,
+                           where, READY_AFTER_RESET));
+  endtask
+
+  // Power-up in the order of the integration notes, the six settings written back to back and rst_n released
+  // right after the last data phase
   task automatic start_run();
+    logic [11:0] addresses[6];
+    int          values[6];
     logic [31:0] param;
+    longint      release_edge;
+    addresses = '{ADDR_THRESHOLD, ADDR_VALLEY, ADDR_MAP_SHIFT, ADDR_IDLE_LIMIT, ADDR_LAT_MIN, ADDR_CTRL};
+    values = '{reg_threshold, reg_valley, reg_map_shift, reg_idle_limit, reg_lat_min, reg_ctrl};
     rst_n = 0;
     hresetn = 0;
     cell_valid = 0;
@@ -888,16 +908,39 @@ module csu_tb;
     ahb_idle();
     repeat (8) @(negedge hclk);
     hresetn = 1;
-    wait_cycles(20);
-    @(posedge clk);
-    #(0.25 * clk_period);
-    rst_n = 1;
+    ahb_address(ADDR_ID, 0);
+    @(negedge hclk);
+    ahb_idle();
+    if (hrdata !== ID_VALUE)
+      bench_fail($sformatf("ID reads %08h in the first hclk cycle after hresetn", hrdata));
     ahb_read(ADDR_PARAM, param);
     if (param < 6 || param > 8)
       bench_fail($sformatf("PARAM reads %0d, map side must be 6 to 8", param));
     else
       model.map_side = param;
-    wait_ready(READY_AFTER_RESET, "after the first reset");
+
+    // settings in consecutive address phases
+    @(negedge hclk);
+    foreach (addresses[i]) begin
+      ahb_address(addresses[i], 1);
+      if (i > 0) begin
+        hwdata = values[i - 1];
+        ahb_check_response("power-up write");
+      end
+      @(negedge hclk);
+    end
+    ahb_idle();
+    hwdata = values[5];
+    ahb_check_response("power-up write");
+    @(posedge hclk);
+    model.idle_limit = reg_idle_limit;
+    note_setting();
+
+    @(posedge clk);
+    #(0.25 * clk_period);
+    rst_n = 1;
+    release_edge = edge_count;
+    wait_ready_after_reset(release_edge, "after power-up");
   endtask
 
   task automatic finish_run();
@@ -963,7 +1006,36 @@ module csu_tb;
     logic [31:0] clusters_before;
     logic [31:0] clusters_during;
     longint      release_edge;
+    int          waited;
     start_run();
+
+    // rst_n at rest, with cells offered and a record waiting
+    sorter_mode = 2;
+    queue_lone(make_cluster(90, 6));
+    waited = 0;
+    while (!sub_valid && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int i = 0; i < 12; i++)
+      push_beat(cell_of(91, i == 0), cell_of(91));
+    @(negedge clk);
+    if (!sub_valid || !cell_ready)
+      bench_fail($sformatf("reset probe needs a record waiting and cell_ready high, sub_valid %0d cell_ready %0d",
+                           sub_valid, cell_ready));
+    reset_probe = 1;
+    @(posedge clk);
+    #(0.25 * clk_period);
+    rst_n = 0;
+    wait_cycles(12);
+    reset_probe = 0;
+    flush_source();
+    @(posedge clk);
+    #(0.25 * clk_period);
+    rst_n = 1;
+    release_edge = edge_count;
+    wait_ready_after_reset(release_edge, "after rst_n at rest");
+    sorter_mode = 0;
     write_register(ADDR_CTRL, 3);
     configure('h300, 2, 2, 3, 'h800);
 
@@ -1003,7 +1075,7 @@ module csu_tb;
     #(0.25 * clk_period);
     rst_n = 1;
     release_edge = edge_count;
-    wait_ready(READY_AFTER_RESET, "after rst_n");
+    wait_ready_after_reset(release_edge, "after rst_n");
     sorter_mode = 0;
     wait_cycles(2);
     $display("FIGURE ready_after_core_reset %0d", first_ready_edge - release_edge);
@@ -1131,6 +1203,52 @@ module csu_tb;
     if (before_switch < 4 || after_switch < 4)
       bench_fail("too few saturated clusters checked around hresetn with sat_veto set");
     check_counters("hresetn with sat_veto set");
+
+    // CTRL written in the first hclk cycles after hresetn, with the block at rest
+    for (int delay = 0; delay < 3; delay++)
+      disable_after_fabric_reset(delay);
+  endtask
+
+  // A delay of 0 puts the address phase in the first hclk cycle with hresetn high.
+  task automatic disable_after_fabric_reset(int delay);
+    longint write_edge;
+    longint fall_edge;
+    if (!cell_ready)
+      bench_fail("cell_ready low before the hresetn pulse");
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1;
+    repeat (delay) @(negedge hclk);
+    ahb_address(ADDR_CTRL, 1);
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = 0;
+    ahb_check_response("CTRL write after hresetn");
+    @(posedge hclk);
+    write_edge = edge_count;
+    reg_threshold = 'h400;
+    reg_valley = 1;
+    reg_map_shift = 3;
+    reg_lat_min = 2;
+    reg_idle_limit = 'h1000;
+    reg_ctrl = 0;
+    model.idle_limit = reg_idle_limit;
+    note_setting();
+    while (cell_ready && edge_count < write_edge + READY_AFTER_RESET + 40)
+      @(negedge clk);
+    fall_edge = edge_count;
+    $display("CTRL 0 written %0d hclk cycles after hresetn: cell_ready low %0d cycles after the data phase", delay,
+             fall_edge - write_edge);
+    if (cell_ready || fall_edge - write_edge > READY_AFTER_RESET)
+      bench_fail($sformatf("CTRL 0 written %0d hclk cycles after hresetn: cell_ready high %0d cycles later, bound %0d",
+                           delay, fall_edge - write_edge, READY_AFTER_RESET));
+    write_register(ADDR_CTRL, 1);
+    write_edge = edge_count;
+    while (!cell_ready && edge_count < write_edge + READY_AFTER_RESET + 40)
+      @(negedge clk);
+    if (!cell_ready || edge_count - write_edge > READY_AFTER_RESET)
+      bench_fail($sformatf("cell_ready still low %0d cycles after CTRL 1 was written", edge_count - write_edge));
   endtask
 
   task automatic run_malformed();
@@ -1223,6 +1341,8 @@ module csu_tb;
     if (model.idle_closes != idle_before)
       bench_fail("an open cluster expired because of a sorter stall");
     check_counters("stall");
+    idle_closes_at_full_queue();
+    idle_slot_reuse();
 
     // saturating counters, with the idle limit off
     write_register(ADDR_IDLE_LIMIT, 0);
@@ -1294,6 +1414,67 @@ module csu_tb;
 
     write_register(ADDR_IDLE_LIMIT, 'h1000);
     wait_cycles(SETTLE_CYCLES + 16);
+  endtask
+
+  // One-cell clusters at full rate hold cell_ready at the queue term, and every 40th transfer opens a cluster
+  // that gets no further cell. The idle closes must not wait for the stream to end.
+  task automatic idle_closes_at_full_queue();
+    logic [31:0] no_slot;
+    int          no_slot_before;
+    int          idle_before;
+    int          overdue;
+    longint      stream_start;
+    write_register(ADDR_IDLE_LIMIT, 6);
+    wait_cycles(SETTLE_CYCLES + 16);
+    stream_start = edge_count;
+    no_slot_before = model.no_slot;
+    idle_before = model.idle_closes;
+    for (int i = 0; i < 600; i++)
+      push_beat(cell_of(i % 200, 1, 1), i % 40 == 39 ? cell_of(200 + (i / 40) % 10, 1) : 50'b0);
+    wait_sent(2000, "one-cell clusters with idle closes");
+    overdue = 0;
+    foreach (model.idle_pool[i])
+      if (edge_count - model.idle_pool[i].close_cycle > IDLE_RECORD_CYCLES)
+        overdue++;
+    ahb_read(ADDR_NO_SLOT, no_slot);
+    $display("idle closes at a full queue: %0d closes over %0d cycles, %0d records overdue, NO_SLOT %0d",
+             model.idle_closes - idle_before, edge_count - stream_start, overdue, no_slot);
+    if (model.idle_closes - idle_before < 14)
+      bench_fail($sformatf("only %0d idle closes in the one-cell stream", model.idle_closes - idle_before));
+    if (overdue > 0)
+      bench_fail($sformatf("%0d clusters closed by the idle limit more than %0d cycles ago have no record yet",
+                           overdue, IDLE_RECORD_CYCLES));
+    if (no_slot != model.no_slot || model.no_slot != no_slot_before)
+      bench_fail($sformatf("NO_SLOT reads %0d in the one-cell stream, expected %0d", no_slot, no_slot_before));
+    drain("idle closes at a full queue");
+    check_counters("idle closes at a full queue");
+  endtask
+
+  // Seven clusters get a cell at least every fourth edge and stay open. A chain of clusters that get one cell
+  // each takes the eighth slot, every link opening IDLE_FREE_WINDOW edges after the idle close of the one before.
+  task automatic idle_slot_reuse();
+    int keeper;
+    keeper = 0;
+    for (int t = 0; t < 7; t += 2)
+      push_beat(cell_of(216 + t, 1), t < 6 ? cell_of(217 + t, 1) : 50'b0);
+    for (int link = 0; link < 20; link++) begin
+      for (int beat = 0; beat < 6 + IDLE_FREE_WINDOW; beat++) begin
+        bit [49:0] lanes[2];
+        for (int lane = 0; lane < 2; lane++) begin
+          if (beat == 0 && lane == link % 2) begin
+            lanes[lane] = cell_of(224 + link, 1);
+          end else begin
+            lanes[lane] = cell_of(216 + keeper);
+            keeper = (keeper + 1) % 7;
+          end
+        end
+        push_beat(lanes[0], lanes[1]);
+      end
+    end
+    for (int t = 0; t < 7; t += 2)
+      push_beat(cell_of(216 + t, 0, 1), t < 6 ? cell_of(217 + t, 0, 1) : 50'b0);
+    drain("slot reuse after idle closes");
+    check_counters("slot reuse after idle closes");
   endtask
 
   task automatic run_config();
@@ -1541,14 +1722,31 @@ module csu_tb;
     check_counters("full buffer");
   endtask
 
+  // Rate of clusters of one size in the workload's pattern, from the first to the last transfer
+  task automatic small_cluster_rate(int size, int count, real least);
+    int     sizes[$];
+    longint cells_before;
+    real    rate;
+    for (int i = 0; i < count; i++)
+      sizes.push_back(size);
+    cells_before = accepted_cells;
+    first_transfer_edge = -1;
+    queue_clusters(sizes, 8);
+    drain($sformatf("%0d-cell clusters", size));
+    rate = real'(accepted_cells - cells_before) / real'(last_transfer_edge - first_transfer_edge + 1);
+    $display("FIGURE cells_per_cycle_%0d %0.3f", size, rate);
+    if (rate < least)
+      bench_fail($sformatf("%0d-cell clusters at %0.3f cells per cycle, below %0.2f", size, rate, least));
+  endtask
+
   task automatic run_small_clusters();
     int sizes[$];
     start_run();
     idle_garbage = 1;
+    small_cluster_rate(8, 250, 1.0);
+    small_cluster_rate(16, 150, 2.0 * 8.0 / 9.0);
     for (int i = 0; i < 250; i++)
       sizes.push_back(8);
-    queue_clusters(sizes, 8);
-    drain("8-cell clusters");
 
     sorter_mode = 1;
     sorter_percent = 50;
@@ -1688,6 +1886,17 @@ module csu_tb;
     drain("freed slot");
     check_counters("lanes");
 
+    // one-cell cluster in the slot that the other lane frees
+    for (int count = 1; count <= 10; count++)
+      one_cell_in_freed_slot(count, 0, 0);
+    for (int count = 2; count <= 7; count++)
+      one_cell_in_freed_slot(count, 1, 0);
+    for (int count = 2; count <= 7; count++)
+      one_cell_in_freed_slot(count, 0, 1);
+    one_cell_in_freed_slot(254, 2, 0);
+    one_cell_in_freed_slot(254, 2, 1);
+    check_counters("one-cell cluster in a freed slot");
+
     // 255th cell frees a slot for a first cell in the other lane, on every slot
     for (int round = 0; round < 2; round++) begin
       source_cluster big[8];
@@ -1726,6 +1935,32 @@ module csu_tb;
       drain("after the 255th cells");
       check_counters("255th cell");
     end
+  endtask
+
+  // Cluster 0x20 holds `count` cells among eight open clusters. One transfer then frees its slot and carries a
+  // first-and-last cell of tag 0x50 in the other lane. Closer 0 is the cluster's last cell, 1 a first-and-last
+  // cell on its tag, 2 its 255th cell. Swapped puts the one-cell cluster in lane 1.
+  task automatic one_cell_in_freed_slot(int count, int closer, bit swapped);
+    bit [49:0] freeing;
+    bit [49:0] single;
+    for (int t = 'h21; t < 'h28; t++)
+      push_beat(cell_of(t, 1), cell_of(t));
+    for (int i = 0; i < count; i++)
+      push_beat(cell_of('h20, i == 0), i < 7 ? cell_of('h21 + i) : 50'b0);
+    case (closer)
+      0: freeing = cell_of('h20, 0, 1);
+      1: freeing = cell_of('h20, 1, 1);
+      default: freeing = cell_of('h20);
+    endcase
+    single = cell_of('h50, 1, 1);
+    if (swapped)
+      push_beat(freeing, single);
+    else
+      push_beat(single, freeing);
+    for (int t = 'h21; t < 'h28; t++)
+      push_beat(cell_of(t, 0, 1));
+    drain($sformatf("one-cell cluster in the slot of a %0d-cell cluster, closer %0d, swapped %0d", count, closer,
+                    swapped));
   endtask
 
   task automatic run_partial();
@@ -1869,11 +2104,11 @@ module csu_tb;
       "latency":        begin watchdog_cycles = 10000;  run_latency();        end
       "core_reset":     begin watchdog_cycles = 30000;  run_core_reset();     end
       "fabric_reset":   begin watchdog_cycles = 30000;  run_fabric_reset();   end
-      "malformed":      begin watchdog_cycles = 80000;  run_malformed();      end
+      "malformed":      begin watchdog_cycles = 100000; run_malformed();      end
       "config":         begin watchdog_cycles = 40000;  run_config();         end
       "backpressure":   begin watchdog_cycles = 50000;  run_backpressure();   end
       "small_clusters": begin watchdog_cycles = 40000;  run_small_clusters(); end
-      "lanes":          begin watchdog_cycles = 30000;  run_lanes();          end
+      "lanes":          begin watchdog_cycles = 40000;  run_lanes();          end
       "partial":        begin watchdog_cycles = 60000;  run_partial();        end
       "idle":           begin watchdog_cycles = 10000;  run_idle();           end
       "full_buffer":    begin watchdog_cycles = 30000;  run_full_buffer();    end
