@@ -21,18 +21,26 @@ module csu_out
 );
 
   // PORT REGISTER AND SKID
-  // The two registers form the record queue, the port register at its head.
-  // sub_ready arrives late in the cycle, so it only enables registers and
-  // never selects data.
+  // The three registers form the record queue, the port register at its head and the two skid
+  // registers behind it in order. sub_ready arrives late in the cycle, so it only enables
+  // registers and never selects data.
   logic    skid_valid;
+  logic    skid_last_valid;
   record_t skid_data;
+  record_t skid_last_data;
+  logic    transfer;
   logic    port_load;
   logic    skid_load;
+  logic    skid_last_load;
   logic    port_clk;
   logic    skid_clk;
+  logic    skid_last_clk;
 
-  assign port_load = skid_valid ? sub_ready : record_valid && (!sub_valid || sub_ready);
-  assign skid_load = record_valid && (skid_valid ? sub_ready : sub_valid && !sub_ready);
+  assign transfer       = sub_valid && sub_ready;
+  assign port_load      = transfer ? skid_valid || record_valid : record_valid && !sub_valid;
+  assign skid_load      = transfer ? skid_valid && (skid_last_valid || record_valid)
+                                   : record_valid && sub_valid && !skid_valid;
+  assign skid_last_load = record_valid && (transfer ? skid_last_valid : skid_valid && !skid_last_valid);
 
   csu_clock_gate u_gate_port (
     .clk         (clk),
@@ -48,19 +56,31 @@ module csu_out
     .gated_clk   (skid_clk)
   );
 
+  csu_clock_gate u_gate_skid_last (
+    .clk         (clk),
+    .enable      (skid_last_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_last_clk)
+  );
+
   always_ff @(posedge port_clk) begin
     sub_data <= skid_valid ? skid_data : record;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= record;
+    skid_data <= skid_last_valid ? skid_last_data : record;
+  end
+
+  always_ff @(posedge skid_last_clk) begin
+    skid_last_data <= record;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sub_valid     <= 1'b0;
-      skid_valid    <= 1'b0;
-      record_credit <= 1'b0;
+      skid_valid      <= 1'b0;
+      skid_last_valid <= 1'b0;
+      record_credit   <= 1'b0;
       records       <= '0;
     end else begin
       if (port_load) begin
@@ -72,6 +92,11 @@ module csu_out
         skid_valid <= 1'b1;
       end else if (sub_ready) begin
         skid_valid <= 1'b0;
+      end
+      if (skid_last_load) begin
+        skid_last_valid <= 1'b1;
+      end else if (sub_ready) begin
+        skid_last_valid <= 1'b0;
       end
       record_credit <= sub_valid && sub_ready;
       // Counted a cycle after the transfer, from the registered credit, because sub_ready
@@ -85,7 +110,7 @@ module csu_out
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(record_valid && skid_valid && !sub_ready))
+      assert (!(record_valid && skid_last_valid && !sub_ready))
         else $error("record arrived at a full queue");
     end
   end

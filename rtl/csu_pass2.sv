@@ -30,7 +30,7 @@ module csu_pass2
 );
 
   localparam int DEPTH = BEAT_CREDITS;
-  localparam int QUEUE_DEPTH = 2;              // record entries in the output queue
+  localparam int QUEUE_DEPTH = 3;              // record entries in the output queue
 
   typedef struct packed {
     logic       first;
