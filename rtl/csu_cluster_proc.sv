@@ -6,6 +6,7 @@ module csu_cluster_proc
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
   input  cfg_t                cfg,
 
@@ -170,6 +171,7 @@ module csu_cluster_proc
   csu_out u_out (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .record_valid  (record_valid),
     .record        (record),

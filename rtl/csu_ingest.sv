@@ -351,10 +351,11 @@ module csu_ingest
     expired   = slot_busy & ~slot_open;
     idle_pick = lowest(expired);
 
-    // An idle close takes a queue entry and a block only beyond what ready has promised. It uses
-    // the operation slot of an empty lane, or of a lane 0 cell that only waits for its partner.
-    idle_room   = {1'b0, desc_room} >= 6'(lane_cells) + 6'(queued_closes) + 6'(READY_MARGIN + 1)
-               && {1'b0, avail_blocks} >= 6'(lane_cells) + 6'(queued_writes) + 6'(READY_MARGIN + 1);
+    // An idle close takes a queue entry and a block only beyond what ready has promised. Ready is low
+    // while one waits, so the close keeps back only two for the transfer that cell_ready still allows.
+    // It uses the operation slot of an empty lane, or of a lane 0 cell that only waits for its partner.
+    idle_room   = {1'b0, desc_room} >= 6'(lane_cells) + 6'(queued_closes) + 6'({cell_ready, 1'b1})
+               && {1'b0, avail_blocks} >= 6'(lane_cells) + 6'(queued_writes) + 6'({cell_ready, 1'b1});
     lane0_quiet = !lane_valid[0] || stray0 || (add0 && !limit0 && !pending0);
     idle_go     = |expired && idle_room && (!lane_valid[1] || lane0_quiet);
 
@@ -749,12 +750,14 @@ module csu_ingest
       closing[l].head1     = chain_head[close_op[l].slot][1];
     end
 
-    // Blocks written in this cycle are not in the head table yet
+    // Blocks written in this cycle are not in the head table yet. A lane 0 write that comes with a
+    // lane 0 close belongs to that cluster, never to the one that lane 1 closes in the same slot.
     for (int c = 0; c < 2; c++) begin
       for (int l = 0; l < 2; l++) begin
         logic [BLOCK_W-1:0] head;
         head = (c == 0) ? closing[l].head0 : closing[l].head1;
-        if (write_op[0].valid && write_op[0].slot == close_op[l].slot && write_op[0].chain == 1'(c)) begin
+        if (write_op[0].valid && write_op[0].slot == close_op[l].slot && write_op[0].chain == 1'(c)
+            && (l == 0 || !close_op[0].valid)) begin
           head = alloc_block[0];
         end
         if (l == 1 && write_op[1].valid && write_op[1].slot == close_op[1].slot && write_op[1].chain == 1'(c)) begin
@@ -846,7 +849,8 @@ module csu_ingest
     for (int s = 0; s < SLOTS; s++) begin
       pending_cells = pending_cells + 4'(slot_busy[s] && slot_count[s][0]);
     end
-    ready_next = cfg_loaded && cfg.enable
+    // Ready falls while an idle close waits, so that the lanes empty and the close can be queued.
+    ready_next = cfg_loaded && cfg.enable && !(|expired)
               && free_blocks >= 11'(lane_cells) + 11'(queued_writes) + 11'(pending_cells) + 11'(READY_MARGIN)
               && desc_room >= 5'(lane_cells) + 5'(queued_closes) + 5'(READY_MARGIN)
               && avail_blocks >= 5'(lane_cells) + 5'(queued_writes) + 5'(READY_MARGIN);

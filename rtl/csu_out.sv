@@ -4,6 +4,7 @@ module csu_out
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
 
   // RECORDS FROM PASS 2
@@ -56,18 +57,24 @@ module csu_out
     skid_data <= record;
   end
 
+  // sub_valid takes the port reset, one edge ahead of the core reset, so that no record is taken from a
+  // core in reset. The queue behind it is cleared an edge later and offers nothing when the port reset ends.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      sub_valid <= 1'b0;
+    end else if (port_load) begin
+      sub_valid <= 1'b1;
+    end else if (sub_ready) begin
+      sub_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sub_valid     <= 1'b0;
       skid_valid    <= 1'b0;
       record_credit <= 1'b0;
       records       <= '0;
     end else begin
-      if (port_load) begin
-        sub_valid <= 1'b1;
-      end else if (sub_ready) begin
-        sub_valid <= 1'b0;
-      end
       if (skid_load) begin
         skid_valid <= 1'b1;
       end else if (sub_ready) begin

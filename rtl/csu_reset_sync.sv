@@ -2,7 +2,8 @@
 module csu_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_rst_n                      // one edge ahead of rst_n, for the port handshake flops
 );
 
   logic stage1;
@@ -13,5 +14,7 @@ module csu_reset_sync (
     stage2 <= stage1;
     rst_n  <= stage2;
   end
+
+  assign port_rst_n = stage2;
 
 endmodule

@@ -37,6 +37,8 @@ module csu_top #(
   import csu_pkg::*;
 
   logic    core_rst_n;
+  logic    port_rst_n;
+  logic    cells_allowed;
   cfg_t    cfg_fabric;
   cfg_t    cfg_core;
   logic    cfg_loaded;
@@ -56,9 +58,10 @@ module csu_top #(
 
   // RESET
   csu_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_pin_n (rst_n),
-    .rst_n     (core_rst_n)
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
 
   // REGISTERS AND HANDSHAKES
@@ -110,6 +113,10 @@ module csu_top #(
   );
 
   // CELL STORE: INGEST, FREE POOL, BANKS AND WALKERS
+  // cell_ready falls with the port reset, one edge before the core reset acts, so that no transfer
+  // completes into a core in reset.
+  assign cells_allowed = cfg_loaded && port_rst_n;
+
   csu_cell_store u_store (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -118,7 +125,7 @@ module csu_top #(
     .cell_ready  (cell_ready),
     .cell_data   (cell_data),
     .cfg         (cfg_core),
-    .cfg_loaded  (cfg_loaded),
+    .cfg_loaded  (cells_allowed),
     .p1_valid    (p1_valid),
     .p1_beat     (p1_beat),
     .p1_credit   (p1_credit),
@@ -137,20 +144,21 @@ module csu_top #(
   csu_cluster_proc #(
     .MAP_SIDE (MAP_SIDE)
   ) u_proc (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .cfg       (cfg_core),
-    .p1_valid  (p1_valid),
-    .p1_beat   (p1_beat),
-    .p1_credit (p1_credit),
-    .p2_valid  (p2_valid),
-    .p2_beat   (p2_beat),
-    .p2_credit (p2_credit),
-    .sub_valid (sub_valid),
-    .sub_ready (sub_ready),
-    .sub_data  (sub_data),
-    .records   (status_core.records)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .cfg        (cfg_core),
+    .p1_valid   (p1_valid),
+    .p1_beat    (p1_beat),
+    .p1_credit  (p1_credit),
+    .p2_valid   (p2_valid),
+    .p2_beat    (p2_beat),
+    .p2_credit  (p2_credit),
+    .sub_valid  (sub_valid),
+    .sub_ready  (sub_ready),
+    .sub_data   (sub_data),
+    .records    (status_core.records)
   );
 
 endmodule
