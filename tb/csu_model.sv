@@ -6,7 +6,7 @@ package csu_model_pkg;
   localparam int LAYERS = 32;
   localparam int RECORD_W = 216;
   localparam int SETTLE_CYCLES = 40;           // a write reaches the core within 40 cycles
-  localparam int IDLE_FREE_WINDOW = 8;         // edges in which an idle-closed slot may still look busy
+  localparam int IDLE_FREE_WINDOW = 4;         // edges in which an idle-closed slot may still look busy
 
   typedef bit [RECORD_W-1:0] record_t;
 

@@ -104,6 +104,7 @@ module csu_tb;
 
   bit         checking = 0;                    // reset has acted once
   int         reset_low_cycles = 0;
+  longint     reset_fall_edge = 0;             // last clk edge before rst_n fell
   bit         model_enabled = 0;
 
   bit [100:0] beat_queue[$];                   // {cell_valid, cell_data}
@@ -163,6 +164,9 @@ module csu_tb;
 
   always @(posedge clk)
     edge_count <= edge_count + 1;
+
+  always @(negedge rst_n)
+    reset_fall_edge = edge_count;
 
   always @(posedge hclk) begin
     records_history.push_back(records_taken);
@@ -251,12 +255,12 @@ module csu_tb;
     if (!cell_valid || transfer)
       holding = 0;
 
-    // no handshake once the core enters reset
-    if (checking && !rst_n && (reset_low_cycles == 3 || reset_low_cycles == 4)) begin
+    // no handshake after the edge at which the core enters reset
+    if (checking && !rst_n && next_edge - reset_fall_edge == 4) begin
       if (transfer)
-        bench_fail($sformatf("cell transfer at edge %0d after rst_n fell", reset_low_cycles));
+        bench_fail("cell transfer at edge 4 after rst_n fell");
       if (valid_sample && sub_ready)
-        bench_fail($sformatf("record taken at edge %0d after rst_n fell", reset_low_cycles));
+        bench_fail("record taken at edge 4 after rst_n fell");
     end
 
     if (ready_sample || !model_enabled)
