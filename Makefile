@@ -256,7 +256,7 @@ power-views: $(BUILD_DIR)/final.odb
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
-CHECK_SHELL ?= reset_xcheck scan_shift power_report full_load_power operand_isolation
+CHECK_SHELL ?= hresetn_paths reset_xcheck scan_shift power_report full_load_power operand_isolation
 CHECK_TCL ?= gating_share slvt_share utilization hold_buffers
 
 SIGNOFF_CONFIG = $(DESIGN)
@@ -310,6 +310,8 @@ ci:
 
 ci-checks:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+	@mkdir -p $(LOGS)
+	bash scripts/hresetn_paths.sh 2>&1 | tee $(LOGS)/hresetn_paths.log
 
 ci-layout:
 	$(MAKE) gpl

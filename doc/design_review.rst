@@ -78,8 +78,9 @@ are named by the stage they reach. A row stays open until its test or run has pa
      - ``hresetn`` through a two-flop synchronizer kept the slave in reset for two ``hclk`` edges after the
        pin rose, while ``hreadyout``, high in reset, let the master complete a write that was then lost.
      - high
-     - ``hresetn`` is synchronous to ``hclk`` as AMBA defines it and is used directly as the fabric
-       domain's reset.
+     - The register file's address-phase flops take ``hresetn`` directly as a synchronous reset, so the first
+       access after the release is served. Only the clock-gate enables and the handshakes take it through
+       ``u_hreset_sync`` (row R6).
      - fabric_reset run (write and read-back in the first ``hclk`` cycle after the reset), core_reset run
        (cell transfer in the first cycle that ``cell_ready`` is high)
      - passes (bench)
@@ -188,8 +189,8 @@ slow corner with ideal clocks in run 002, and every path of run 008 meets it aft
 ECO 1
 -----
 
-The plan of ECO 1 (doc/plan.rst, "ECO 1: saturation veto") had the same review before any change was
-made: it was read against the released RTL, flow and own scripts and the sign-off command's ``[frozen]``
+The plan of ECO 1, which added the saturation veto to release 1.2's database, had the same review before
+any change was made: it was read against the released RTL, flow and own scripts and the sign-off command's ``[frozen]``
 and ``equiv`` checks, and worked through case by case. Bench runs here are those of the patched bench in
 ``build/csu_eco1/src/tb``, and the run records are in runs/.
 
@@ -278,7 +279,7 @@ any single point in close order.
 Speed grade
 -----------
 
-The plan of the 1.1 GHz grade (doc/plan.rst, "Speed grade ``csu_1100``") was reviewed the same way, with the
+The plan of the 1.1 GHz grade, built from release 1.3's RTL, was reviewed the same way, with the
 requirements, the whole plan, the sign-off command's timing, function and layout rules, the kit's Liberty
 and release 1.3's figures.
 
@@ -331,3 +332,80 @@ and release 1.3's figures.
        port registers inside it.
      - first run (run 016), sign-off's ``clocks`` of ``csu_1100``
      - closed: sign-off's ``clocks`` of ``csu_1100`` passes, 16 of 16 items, after the ECO stage's clock buffers at the moved flops (run 019)
+
+Faults found in release 1.3
+---------------------------
+
+Seven faults were found in release 1.3's RTL after its sign-off, each shown by a failing case. The
+design now carries the fixes below, and each test fails on release 1.3's RTL and passes on the fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Eight clusters open, X with 2 cells. Lane 0 carries a first-and-last cell of a new tag, lane 1 the
+       last cell of X. The one-cell cluster takes X's slot, and X's descriptor starts chain 0 at the other
+       cluster's block, which both walks then return: "bank 0 row 2 freed twice".
+     - high
+     - A close in lane 1 takes lane 0's block of the same transfer as its chain head only when lane 0
+       closes nothing in that transfer.
+     - lanes run (counts 1 to 10, first-and-last and 255th-cell closes, both lane orders)
+     - passes (bench)
+   * - R2
+     - One-cell clusters at full rate keep the queue of closed clusters at term B's margin, and a close
+       by the idle limit, which waited for one more entry, never entered it. Slots stayed held, and new
+       clusters were refused for lack of a slot.
+     - high
+     - ``cell_ready`` is low while a close by the idle limit waits, and the close needs only its own
+       entry and block beyond the transfer that ``cell_ready`` still allows.
+     - malformed run (idle closes in a one-cell stream, slot reuse 4 edges after an idle close)
+     - passes (bench)
+   * - R3
+     - 8-cell clusters ran at 0.51 cells per cycle and 16-cell clusters at 1.36. The split held its
+       capture register until its last stage, and the histogram port then served a cluster every 16
+       cycles. Behind it, two record credits held each cluster's last beat in pass 2 for 9 cycles.
+     - medium
+     - The hit map takes histogram words 0 and 1 and is read first, the profile words follow as soon as
+       the split no longer reads the previous profile, and reads start while the decision queue has room.
+       The record queue has three entries.
+     - small_clusters run (8-cell clusters at 1.0 cells per cycle at least, 16-cell at 1.78)
+     - passes (bench)
+   * - R4
+     - ``cell_ready`` and ``sub_valid`` stayed high one edge into the core reset, and a transfer at the
+       fourth edge after ``rst_n`` fell completed and was lost.
+     - medium
+     - The port flops take their reset from the synchronizer's second stage.
+     - core_reset and config runs (no handshake at the fourth edge)
+     - passes (bench)
+   * - R5
+     - The configuration handshake waited 31 ``hclk`` cycles after ``hresetn`` before its first request,
+       so the first transfer reached the core about 80 ``clk`` cycles after the reset.
+     - medium
+     - Each handshake has its own hold-off, 6 source cycles for the configuration and 31 for the status.
+     - every run's power-up (``cell_ready`` within 40 cycles), fabric_reset run (``CTRL`` written in the
+       first ``hclk`` cycles after ``hresetn``)
+     - passes (bench)
+   * - R6
+     - ``hresetn`` asserted just before an ``hclk`` edge at which a request starts could give the
+       transfer register a runt clock while the request still rose, and the core would load a mix of two
+       configurations.
+     - high
+     - ``u_hreset_sync`` synchronizes ``hresetn`` ahead of every clock-gate enable and handshake flop.
+     - ``scripts/hresetn_paths.sh``, seen to fail on release 1.3's RTL
+     - passes (CI)
+   * - R7
+     - A first beat with an empty second lane loaded the cluster's shared ``delta_col`` and ``delta_row``,
+       which both lanes' assignment multipliers read, so lane 1's operands changed on 25 cycles without a
+       cell in the partial run.
+     - medium
+     - Each assignment lane keeps its own copy of the deltas behind its lane's gate.
+     - ``scripts/operand_isolation.sh``, with cells counted from the beats that enter pass 2
+     - open until the final netlist's run
+

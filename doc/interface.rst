@@ -34,7 +34,8 @@ Ports
      - in
      - 1
      - ``hclk``
-     - fabric reset, active low, synchronous as AMBA defines it
+     - fabric reset, active low, asserted at any time and released synchronously to ``hclk``, as the AMBA 3
+       AHB-Lite Protocol Specification defines HRESETn (Reset)
    * - ``cell_valid``, ``cell_ready``, ``cell_data``
      - in, out, in
      - 1, 1, 100
@@ -102,8 +103,9 @@ when its own valid bit is set.
 The cells of a transfer are applied in lane order: lane 0, then lane 1, with the one exception for free
 slots given below. Transfers are applied in order. ``cell_ready`` is a register output. It is low while the
 core is in reset, after the reset until the first configuration transfer has reached the core (within 40
-``clk`` cycles at the nominal clocks), while the ``enable`` register bit is 0, and while the cell-list
-buffer, its bank write queues or the queue of closed clusters could not take two more full transfers.
+``clk`` cycles at the nominal clocks), while the ``enable`` register bit is 0, while a close by the idle
+limit waits to enter the queue of closed clusters, and while the cell-list buffer, its bank write queues or
+the queue of closed clusters could not take two more full transfers.
 Otherwise it is high. The last three terms are given exactly under Buffer and ``cell_ready`` below. The
 source may hold ``cell_valid`` low at any time; a transfer with neither lane valid is accepted and does
 nothing.
@@ -158,8 +160,10 @@ Each open slot counts the cycles in which ``cell_ready`` is high and the slot re
 restarts at 0 when the slot receives a cell. When the count reaches ``IDLE_LIMIT`` (nonzero), the cluster is
 closed as truncated. A transfer on a later edge finds its tag closed. Cycles with ``cell_ready`` low do not
 count, so a stalled sorter never expires a cluster that is still receiving cells. The slot becomes free for a
-new cluster once the close has entered the queue of closed clusters, which can take a few cycles while the
-queue is full. ``IDLE_LIMIT`` of 0 turns the limit off. After a change of ``IDLE_LIMIT``, a slot at or past
+new cluster once the close has entered the queue of closed clusters. With room in the queue, a first cell can
+take the slot from the second edge after the count reaches the limit, and from the fourth at the latest, and
+``cell_ready`` is low at one or two edges from the third. While the queue is full, the close waits with
+``cell_ready`` low, and enters the queue once it has room. ``IDLE_LIMIT`` of 0 turns the limit off. After a change of ``IDLE_LIMIT``, a slot at or past
 the new limit closes within that limit once it is in use.
 
 Buffer and ``cell_ready``
@@ -184,7 +188,8 @@ Number the rising edges of ``clk``. For an edge ``t``:
 - ``D(t)``: the closed clusters that have begun their first pass by edge ``t``.
 
 ``cell_ready`` is high at edge ``t``, so that a transfer can take place there, exactly when the conditions
-above (reset, configuration, ``enable``) allow it and all three of these terms hold:
+above (reset, configuration, ``enable``, a waiting close by the idle limit) allow it and all three of these
+terms hold:
 
 A. Buffer: ``1024 - U(t-3) + R(t-2) >= n(t-2) + 4``.
 B. Queue of closed clusters (16 entries): ``16 - K(t-3) + D(t-2) >= n(t-2) + c(t-2) + 4``, where ``c(t-2)``
@@ -214,16 +219,19 @@ blocks over the banks), so they are given as bounds. Each can only lower ``cell_
   free blocks, all ready, and neither pass is reading, the left side of C equals ``F``, and A, which also
   counts the odd cells held aside, decides.
 
-A bench can thus predict the edge at which ``cell_ready`` falls. With ``sub_ready`` held low, the first pass
-goes on until 32 clusters wait for their second pass, and the second pass stops once the record queues
-between it and the port are full; a block is then returned only after ``sub_ready`` rises again. When
-``sub_ready`` has been low since before the last close and at most 32 closed clusters hold blocks, the list
+A bench can thus predict the edge at which ``cell_ready`` falls. The first pass takes a new cluster only
+while fewer than 22 clusters lie between the start of their first pass and the end of their second, and a
+histogram slot is free, and the beats of up to six more clusters can wait at its input. With ``sub_ready``
+held low, the second pass stops once the record queues between it and the port are full, so the first pass
+stops too, and a block is returned only after ``sub_ready`` rises again. When ``sub_ready`` has been low since
+before the last close and at most 22 closed clusters hold blocks, the list
 is quiet within 64 cycles per such cluster and 2 per block they hold after the last close: no block is read
 or returned, and ``F`` stays as it is, and as ``STATUS`` shows it, until a cluster closes or ``sub_ready``
 rises. From such a quiet edge ``t0``, with every transfer carrying two cells of one cluster and none of them
-closing it, the banks stay balanced and ``cell_ready`` falls exactly at the first edge ``t`` where
+closing it, and while no bank holds more than 4 of the free blocks, ``cell_ready`` falls exactly at the first
+edge ``t`` where
 ``F(t0) - h(t0) - (U(t-3) - U(t0)) < n(t-2) + 4``, with ``h(t0)`` the open clusters that hold an odd cell aside
-at ``t0``.
+at ``t0``. Where a bank holds more than 4 of the free blocks, term C can lower ``cell_ready`` earlier.
 
 Processing
 ----------
@@ -492,18 +500,22 @@ Resets
    * - ``rst_n`` alone
      - The pin is synchronized, so the core enters reset at the third rising edge of ``clk`` after ``rst_n``
        falls, and leaves it at the third after ``rst_n`` rises; ``clk`` must run, and ``rst_n`` must stay
-       low for at least 8 cycles. From that edge ``cell_ready`` and ``sub_valid`` are low. The open clusters, the buffer contents, the clusters in
-       flight and the counters are lost. AHB accesses complete as usual; the status registers keep their last
+       low for at least 8 cycles. From that edge ``cell_ready`` and ``sub_valid`` are low, so a transfer at
+       that edge is the last that can complete, and its cells are lost with the rest. The open clusters, the
+       buffer contents, the clusters in flight and the counters are lost. AHB accesses complete as usual; the status registers keep their last
        values.
      - The core takes the configuration from the next handshake, which carries the values that the registers
        hold; ``cell_ready`` rises once it has arrived. A transfer in the first cycle in which ``cell_ready``
        is high is accepted like any other.
    * - ``hresetn`` alone
-     - The registers return to their reset values at the first edge of ``hclk`` with ``hresetn`` low.
-       Accesses are ignored and read 0. The core keeps the configuration it last received and goes on
-       processing and taking cells.
+     - Accesses are ignored and read 0 from the first edge of ``hclk`` with ``hresetn`` low. The pin is
+       synchronized for the configuration and status handshakes, so the registers return to their reset
+       values at the third edge. The core keeps the configuration it last received and goes on processing
+       and taking cells. A write that has not reached the core when ``hresetn`` is asserted may be lost.
      - The reset values are sent to the core, which uses them from the next cluster that enters pass 1
-       after they arrive. A cluster that entered pass 1 before that keeps the configuration it started
+       after they arrive. A write in the first ``hclk`` cycles after the reset can travel in the same
+       transfer as the other registers' reset values, so that the core never sees its register's reset
+       value, or in the next one. A cluster that entered pass 1 before that keeps the configuration it started
        with, ``sat_veto`` included. The status registers read 0 until the next status transfer, within 40 ``hclk``
        cycles. An access in the first ``hclk`` cycle after the reset is served like any other.
 

@@ -1188,7 +1188,7 @@ module csu_tb;
     repeat (120) @(negedge hclk);
     ahb_write_read(ADDR_CTRL, 3, 3, 1);
 
-    // The reset values still go to the core ahead of the write, and a cluster may enter pass 1 between the two.
+    // The reset values can reach the core ahead of the write, and a cluster may enter pass 1 between the two.
     reg_ctrl = 1;
     note_setting();
     reg_ctrl = 3;
