@@ -465,7 +465,7 @@ Regions
 ~~~~~~~
 
 Each region was planned between 25 and 50% local density. The regions are not fenced, and the placer
-spreads the cells toward its target density of 50%. The measured column gives the mean and the range of
+spreads the cells toward its target density of 52%. The measured column gives the mean and the range of
 the 10 um bins of the placed density map of run 002 within each region.
 
 .. list-table::
@@ -557,9 +557,10 @@ The figures are in runs/010.
 Placement
 ~~~~~~~~~
 
-Global placement is the plain routability-driven placement at a target density of 0.50, the highest local
-density planned for a region. The stage stops if the target is less than 0.05 above the uniform density,
-which is 0.44 on the trial outline. Timing is left to the repair that follows (port buffers, design rule
+Global placement is the plain routability-driven placement at a target density of 0.52. The stage stops if
+the target is less than 0.05 above the uniform density, which is 0.46 for the synthesized netlist on the
+frozen outline, so the target is the lowest that passes, two points above the highest local density planned
+for a region. Timing is left to the repair that follows (port buffers, design rule
 repair, setup repair with a 20 ps margin, hold repair with a 10 ps margin) and to detailed placement.
 
 After the tree and again on global routes, hold is repaired to a margin for each class of endpoint. Each
