@@ -18,7 +18,7 @@ UTILIZATION_TARGET    = 53
 UTILIZATION_TOLERANCE = 6
 
 # PLACEMENT
-# The uniform density of the synthesized netlist, 0.46, plus the placement stage's 0.05 margin
+# The lowest two-point step that the placement stage accepts, 0.05 above the uniform density of 0.46
 PLACE_DENSITY      = 0.52
 SETUP_SLACK_MARGIN = 20
 HOLD_SLACK_MARGIN  = 10
