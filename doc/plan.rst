@@ -106,9 +106,9 @@ the next beat, and lane 1's tag match sees a slot that lane 0 opens or closes in
 
 A cell closes at most one cluster, so a transfer closes at most two and the two unstoppable transfers at
 most four. Ready is high only while the free entries are at least the closes already in the ingest pipeline
-plus four. A close by the idle limit enters the queue only when there is room beyond that reserve, so it
-never takes an entry that a cell close was promised. While an idle close waits, the ready terms keep its
-entry as well, so a stream of cell closes cannot hold it out and its slot is free within a few cycles.
+plus four. A close by the idle limit holds ready low while it waits, and enters the queue once the free
+entries cover it and the one transfer that ready still lets through. It therefore never takes an entry that
+a cell close was promised, and a stream of cell closes cannot hold it out.
 
 A stream of 8-cell clusters closes one cluster every 4 cycles, while the histogram port lets pass 1 take one
 every 8 (see below). The queue gains one entry every 8 cycles and fills after about 16 x 8 = 128 cycles.
@@ -178,7 +178,11 @@ snapshot and four reads by the split decision). A cluster of n cells takes ``cei
 
 - A stream of 8-cell clusters needs 8 histogram cycles per 4 cycles of walk. The port serves the clusters
   back to back with no idle cycle between them, so the stream runs at one cluster every 8 cycles, or one
-  cell per cycle. The 16-deep histogram and descriptor queues absorb shorter runs of small clusters.
+  cell per cycle. The 16-deep histogram and descriptor queues absorb shorter runs of small clusters. For
+  this the hit map goes in histogram words 0 and 1, which the split reads first, and the next cluster's
+  profile words follow as soon as the split no longer reads the previous profile. Pass 2 holds a cluster's
+  last beat until the record queue has room for its records, and the queue's three entries cover the round
+  trip of two records every 8 cycles.
 - From 16 cells (8 blocks) upward a cluster's pass-1 time covers its eight accesses. A stream of 16-cell
   clusters loses at most one clash cycle a cluster and runs at 2 x 8 / 9 = 1.78 cells per cycle or more.
 - The workload's clusters of 8 to 255 cells average (8 + 255) / 2 = 131.5 cells, or 66 blocks. The port is

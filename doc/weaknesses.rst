@@ -40,9 +40,19 @@ Known weaknesses
   clock arrival. The top must check its earliest AHB arrivals against these figures (integration notes,
   Ports and budgets).
 - The bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any single
-  point in close order. A cluster that closes within about 44 cycles of a ``CTRL`` write or of the end of
+  point in close order. A cluster that closes within about 40 cycles of a ``CTRL`` write or of the end of
   ``hresetn`` may use either setting. The veto shows only on purpose-built saturated clusters, and the
   mutant that reads the bit from side-table slot 0 is caught by the ``fabric_reset`` run alone.
 - With a ``CTRL`` write in the first ``hclk`` cycle after ``hresetn``, the specification does not say
   whether the reset values reach the core on their own first. The bench accepts either.
 - The power figures come from the ``workload`` run, in which ``sat_veto`` stays 0.
+- Every close by the idle limit holds ``cell_ready`` low at one or two edges, even when the queue of closed
+  clusters has room, so an abandoned cluster costs the stream up to two transfers.
+- An ``hresetn`` pulse that spans a single ``hclk`` edge can be missed by the synchronizer, which then keeps
+  the configuration, while the register file's access flops do see it and drop the access in flight.
+- A write whose data phase is cut by ``hresetn`` loads whatever ``hwdata`` holds at that edge, and one
+  configuration transfer can carry that value before the reset values follow.
+- ``scripts/operand_isolation.sh`` takes the edge at which pass 2 takes a beat from pass 2's own read pointer.
+  A take on a wrong edge that agreed with the clock gates would go unseen.
+- ``scripts/hresetn_paths.sh`` allows ``hresetn`` into every flop outside the handshakes, among them the
+  register file's access flops, which take it as a synchronous reset by design.
