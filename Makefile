@@ -308,8 +308,11 @@ signoff-checks: $(BUILD_DIR)/final.odb
 ci:
 	$(MAKE) -j 2 ci-checks ci-layout
 
+# The bench's runs and the mutants take most of CI, so they get the cores that placement leaves.
+CI_JOBS ?= 10
+
 ci-checks:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
 	@mkdir -p $(LOGS)
 	bash scripts/hresetn_paths.sh 2>&1 | tee $(LOGS)/hresetn_paths.log
 
