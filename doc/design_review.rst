@@ -407,5 +407,5 @@ design now carries the fixes below, and each test fails on release 1.3's RTL and
      - medium
      - Each assignment lane keeps its own copy of the deltas behind its lane's gate.
      - ``scripts/operand_isolation.sh``, with cells counted from the beats that enter pass 2
-     - open until the final netlist's run
+     - passes (run 020, final netlist)
 

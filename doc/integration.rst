@@ -6,7 +6,7 @@ trigger processor uses six instances, one per 60-degree endcap sector. What is s
 registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
 Every view is built by ``make views`` from the final routed database of the checkout and read back once
-before the target ends. The figures below are those of run 012.
+before the target ends. The figures below are those of run 020.
 
 Outline and pins
 ----------------
@@ -50,7 +50,7 @@ on the north edge. Pins are 0.1 um deep on their routing tracks, and the LEF giv
      - x 155.09 to 231.55
 
 The spans are those of the frozen-outline floorplan. The LEF read-back of ``make views`` checks every pin's
-side and layer against them (``reports/7_views_block.rpt``, run 012).
+side and layer against them (``reports/7_views_block.rpt``, run 020).
 
 The chip must keep the clusterer close to the west edge and the sorter close to the east edge, because
 the cell stream leaves the block only about 320 ps of its cycle (see Ports and budgets).
@@ -80,11 +80,11 @@ A chip with a different bump plan over the block needs a new IR analysis.
      - Static drop, block only
      - At a power of
    * - VDD
-     - 1.09% (7.6 mV), run 012
-     - 48.9 mW at TT on the workload, SRAMs as estimated
+     - 1.01% (7.0 mV), run 020
+     - 48.8 mW at TT on the workload, SRAMs as estimated
    * - VSS
-     - 1.24% (8.7 mV), run 012
-     - 48.9 mW at TT on the workload, SRAMs as estimated
+     - 1.04% (7.3 mV), run 020
+     - 48.8 mW at TT on the workload, SRAMs as estimated
 
 The specification's 2% per rail (14 mV of 0.7 V) is met by the block alone, fed at its M9 pins as above.
 The chip's own drop to those pins adds to the block's, so the chip must keep its share to what the 2%
@@ -106,21 +106,21 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 30 ps
-     - 368.5 ps (run 012)
-     - 218.8 ps (run 012)
+     - 369.0 ps (run 020)
+     - 218.7 ps (run 020)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 75 ps
-     - 165.2 ps (run 012)
-     - 96.4 ps (run 012)
+     - 163.0 ps (run 020)
+     - 94.8 ps (run 020)
 
 The mean arrival is the insertion delay that the top must balance. The block's registers see each clock on
 average that long after its pin, so the chip clock must reach ``clk`` that much earlier than it reaches the
 clusterer's and the sorter's registers, and ``hclk`` that much earlier than the AHB master's. The skew
-inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 012
-the registers on ``clk`` see the clock 329.4 to 400.1 ps after the pin at SS (194.9 to 242.5 ps at FF). The
-SRAM clock pins lie 16.7 ps before the mean (the histogram buffer) to 24.8 ps after it (bank 3) at SS.
+inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 020
+the registers on ``clk`` see the clock 317.0 to 407.5 ps after the pin at SS (188.4 to 249.2 ps at FF). The
+SRAM clock pins lie 45.0 ps before the mean (the histogram buffer) to 17.0 ps after it (bank 2) at SS.
 
 The two clocks need no phase or frequency relation. Every crossing between them is inside the block (the
 configuration and status handshakes). The block's constraints bound those paths to 1 ns without clock
@@ -168,7 +168,7 @@ edge and must stay valid for L ps after it.
 
 The block's own hold requirement at its inputs is given below as a time after the clock edge at the block
 pin, so that the top can check it directly against its earliest arrivals. It is the worst input of each
-interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 012 with the input delays
+interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 020 with the input delays
 set to 0 at the clock pin, one corner a session (``make input-hold``, ``reports/7_input_hold.rpt``), and
 includes the 8 ps hold uncertainty and the OCV derates. 22 of the 52 AHB inputs have no hold path, since the
 block does not read them (``haddr[1:0]``, ``htrans[0]``, ``hsize``, ``hwdata[31:16]``).
@@ -182,22 +182,20 @@ block does not read them (``haddr[1:0]``, ``htrans[0]``, ``hsize``, ``hwdata[31:
      - Hold after the pin edge, FF
    * - AHB inputs
      - ``hclk``
-     - 123.1 ps (``haddr[11]``)
-     - 82.9 ps (``haddr[11]``)
+     - 57.6 ps (``haddr[5]``)
+     - 47.1 ps (``haddr[5]``)
    * - ``cell_data``, ``cell_valid``
      - ``clk``
-     - 275.5 ps (``cell_data[14]``)
-     - 181.4 ps (``cell_data[14]``)
+     - 296.1 ps (``cell_valid``)
+     - 196.1 ps (``cell_data[49]``)
    * - ``sub_ready``
      - ``clk``
-     - 284.8 ps
-     - 177.4 ps
+     - 218.9 ps
+     - 159.2 ps
 
-The budgets above assume no arrival before L, which is later than each of these figures. The AHB inputs
-have the least to spare: at FF they may change no earlier than 82.9 ps after the ``hclk`` edge at the pin,
-5.1 ps before the early arrival of the reference register. Sign-off's own extraction reads this path
-0.6 ps worse (4.5 ps of slack, ``haddr[11]`` to ``u_regs.read_pending_reg``), so the top should allow
-83.5 ps.
+The budgets above assume no arrival before L, which is later than each of these figures. The cell stream
+has the least to spare: at FF it may change no earlier than 196.1 ps after the ``clk`` edge at the pin,
+22.6 ps before the mean arrival.
 
 The AHB window is 4 KB (``haddr[11:0]``). The chip decoder asserts ``hsel`` for it. Every access completes
 with no wait state and an OKAY response, and ``hsize`` is not decoded. ``hreadyout``, ``hresp`` and
@@ -259,27 +257,27 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
      - Scan input clock
      - Output
    * - 0
-     - 2,033 (205 ``hclk`` flops first)
+     - 2,065 (207 ``hclk`` flops first)
      - ``hclk``, then ``clk`` after the lockup latch
      - inverted (odd length)
    * - 1 to 5
-     - 2,033 each
+     - 2,065 each
      - ``clk``
      - inverted (odd length)
    * - 6 and 7
-     - 2,032 each
+     - 2,064 each
      - ``clk``
      - as shifted in (even length)
 
-The stitch gives 2,033 flops on chains 0 to 5 and 2,032 on chains 6 and 7 (16,262 in all). Within 16 um
+The stitch gives 2,065 flops on chains 0 to 5 and 2,064 on chains 6 and 7 (16,518 in all). Within 16 um
 tiles a chain takes one clock gate's registers at a time. The chains are reordered once the tree is built.
 Within each 16 um stretch, the runs of one gate go in falling order of their clock arrival at FF, with the
-lengths, ends and parity of the stitch. In run 012 that took the chain wire from 49.1 to 51.9 mm
+lengths, ends and parity of the stitch. In run 020 that took the chain wire from 49.3 to 52.0 mm
 (``reports/4_cts_scan_order.rpt``). Every stage inverts, because the scan flops have only a QN
 output, so the parity in the table follows from the length and the patterns must allow for it. A tester
 pattern must take the chain lengths from ``reports/scan_chains.rpt`` of the delivered database.
 
-- Chain 0 starts with the 205 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
+- Chain 0 starts with the 207 ``hclk`` flops, so ``scan_in[0]`` is timed on ``hclk``. A lockup latch on
   ``hclk``, open while it is low, follows the last of them, and ``clk`` flops make up the rest of the chain.
 - ``scan_en`` must be held high for the whole shift, from before the first shift edge to after the last.
   It also opens every clock gate, and the shift mode is timed with it constant at 1.
@@ -352,10 +350,10 @@ SRAM part of every power figure are therefore estimates.
 Known weaknesses
 ----------------
 
-- The block signed off in run 012 with hold margins of 4.5 ps at FF (``haddr[11]`` to
-  ``u_regs.read_pending_reg``) and setup of 20.3 ps at SS. The AHB inputs must hold their value for
-  83.5 ps after the ``hclk`` edge at the pin at FF and 123.1 ps at SS (Ports and budgets), and the top must
-  check its earliest AHB arrivals against these figures.
+- The block signed off in run 020 with a hold margin of 0.1 ps at FF (``scan_in[5]`` to a scan input of
+  ``u_proc.u_split.capture[866]_reg``) and setup of 20.0 ps at SS. The top must check its earliest input
+  arrivals against the hold figures under Ports and budgets, and drive ``scan_in`` no earlier than its SDC
+  says.
 - The ``rtl`` check rests 9 of 50,206 compare points (carry bits of the pass-2 lanes' carry-save outputs)
   on 20,000 random cycles rather than a proof.
 - At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted

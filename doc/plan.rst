@@ -639,9 +639,9 @@ Resets are synchronous, so every flip-flop has a scan twin. The floorplan stage 
 not handle the ASAP7 flops. Scan is full. ``make scan`` stitches the placed database before the clock tree:
 
 - The flops are ordered along one Hilbert curve over the core, which starts in the south-west next to the
-  fabric registers, and the order is cut into eight chains of 2,032 to 2,033 flops (16,262 in all). A load
-  takes 20.3 us at 100 MHz.
-- The 205 ``hclk`` flops sit at the head of chain 0. A lockup latch on ``hclk``, open while it is low,
+  fabric registers, and the order is cut into eight chains of 2,064 to 2,065 flops (16,518 in all, run
+  020). A load takes 20.7 us at 100 MHz.
+- The 207 ``hclk`` flops sit at the head of chain 0. A lockup latch on ``hclk``, open while it is low,
   follows the last of them, and ``clk`` flops make up the rest of the chain.
 - No chain ends on a synchronizer stage that feeds another stage (the first stage of ``csu_sync``, the
   first two of ``csu_reset_sync``), so such a stage never drives a port. The chain's last other flop moves

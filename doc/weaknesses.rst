@@ -14,17 +14,18 @@ Known weaknesses
   It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
 - The bench has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
-- The ``rtl`` check proves all but 9 of 50,206 compare points. Those 9 (carry bits of the pass-2 lanes'
+- The ``rtl`` check proves all but 8 of 51,001 compare points (run 020). Those 8 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
-- 3,459 hold buffers remain (run 012), against the target of 3,000. 1,850 of them sit on 587
+- 3,086 hold buffers remain (run 020), against the target of 3,000. 1,485 of them sit on 555
   SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
   that took fewer took utilization below 52% (run 011).
-- Standard cells draw 25.429 mW at full load (run 012), against the target of 24.69 mW. The
-  clock tree, 6.67 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
+- Standard cells draw 25.239 mW at full load (run 020), against the target of 24.69 mW. The
+  clock tree, 6.58 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
   above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO stage's LVT
   to RVT step for power ends 0.3 ps under its 20 ps setup floor (run 012) and is undone whole, so only the
   SLVT to LVT swaps stand. A revert limited to the paths under the floor was not tried.
-- The ECO stage ends hold at FF at 4.7 ps in its own timing, below its 5 ps target (sign-off reads 4.5 ps).
+- Sign-off's hold at FF is 0.1 ps (run 020), at a scan input from ``scan_in[5]``. The ECO stage ended at
+  5.6 ps in its own timing, which reads that path from the flow's extraction.
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
   which is fewer than it places (2,677). ``scripts/hold_buffers.tcl`` counts the instances.
 - The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
@@ -35,10 +36,10 @@ Known weaknesses
   functional ones.
 - The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
   the fast model.
-- The AHB inputs must hold their value for 83.5 ps after the ``hclk`` edge at the pin at FF (123.1 ps at
-  SS; run 012, ``make input-hold`` and sign-off), against a budget that assumes no arrival before the mean
-  clock arrival. The top must check its earliest AHB arrivals against these figures (integration notes,
-  Ports and budgets).
+- The cell stream must hold its value for 196.1 ps after the ``clk`` edge at the pin at FF (296.1 ps at
+  SS; run 020, ``make input-hold``), against a budget that assumes no arrival before the mean clock
+  arrival. The top must check its earliest arrivals against these figures (integration notes, Ports and
+  budgets).
 - The bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any single
   point in close order. A cluster that closes within about 40 cycles of a ``CTRL`` write or of the end of
   ``hresetn`` may use either setting. The veto shows only on purpose-built saturated clusters, and the

@@ -208,3 +208,13 @@ area without fill, taps or macros.
      - 103,453
      - 15,257
      - :doc:`019-grade-eco-and-signoff`
+   * - 020
+     - release 1.5: the repaired RTL from an empty folder to GDS, SIGNOFF PASS
+     - +20.0 / +589.1 (sign-off, views)
+     - 0
+     - +0.1
+     - 0
+     - 0 (router and deck)
+     - 104,284
+     - 15,393
+     - :doc:`020-release-1.5`

@@ -1,31 +1,33 @@
 name,figure,value
 csu,bench_cells_per_cycle,2
-csu,bench_idle_end_ns,4217
-csu,bench_idle_start_ns,217.9
+csu,bench_cells_per_cycle_16,1.958
+csu,bench_cells_per_cycle_8,1.083
+csu,bench_idle_end_ns,4175
+csu,bench_idle_start_ns,175.4
 csu,bench_latency_cycles_1,36
 csu,bench_latency_cycles_2,36
 csu,bench_latency_cycles_255,290
 csu,bench_latency_cycles_30,64
 csu,bench_latency_cycles_8,43
-csu,bench_load_end_ns,13021
-csu,bench_load_start_ns,103
+csu,bench_load_end_ns,12979
+csu,bench_load_start_ns,66
 csu,bench_partial_cells_per_cycle,0.499
-csu,bench_partial_end_ns,12631
-csu,bench_partial_start_ns,103
-csu,bench_ready_after_core_reset,13
-csu,cell_area_um2,15069.3
+csu,bench_partial_end_ns,12594
+csu,bench_partial_start_ns,66
+csu,bench_ready_after_core_reset,21
+csu,cell_area_um2,15224.8
 csu,core_area_um2,42942.2
 csu,die_area_um2,44789.8
-csu,excepted_endpoints,344
+csu,excepted_endpoints,347
 csu,exceptions,11
-csu,hold_slack_ns,0.004486
+csu,hold_slack_ns,0.000128
 csu,max_delays_ns,1.5
 csu,period_ns,1
-csu,power_mw,48.8696
-csu,setup_slack_ns,0.02032
-csu,synth_cells,96663
-csu,timed_endpoints,67597
-csu,wire_length_um,725881
+csu,power_mw,48.7739
+csu,setup_slack_ns,0.020034
+csu,synth_cells,97776
+csu,timed_endpoints,68624
+csu,wire_length_um,713308
 csu_1100,bench_cells_per_cycle,2
 csu_1100,bench_idle_end_ns,3850.2
 csu_1100,bench_idle_start_ns,210.3
