@@ -1,5 +1,5 @@
 Run 020: release 1.5, the repaired RTL laid out from an empty folder
-===================================================================
+====================================================================
 
 Release 1.5 takes the saturation veto into ``rtl/`` and ``tb/``, mends seven faults of release 1.3's RTL
 (doc/design_review.rst, rows R1 to R7) and is laid out anew from synthesis. A clean clone at d6782d8 ran
