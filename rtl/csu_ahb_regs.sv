@@ -124,6 +124,8 @@ module csu_ahb_regs
 
   // The gates open on the synchronized reset, because hresetn may fall at any time and would cut a clock
   // pulse short. The first access after the release meets the last reset load, and its write wins.
+  // A write whose data phase ends at an edge with hresetn low is ignored: the register keeps its value
+  // until the reset load. The pin enters only these data paths, never a gate enable.
   assign ctrl_load       = !fabric_rst_n || ctrl_write;
   assign threshold_load  = !fabric_rst_n || threshold_write;
   assign valley_load     = !fabric_rst_n || valley_write;
@@ -139,8 +141,8 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge ctrl_gated_clk) begin
-    enable   <= ctrl_write ? hwdata[0] : reset_value.enable;
-    sat_veto <= ctrl_write ? hwdata[1] : reset_value.sat_veto;
+    enable   <= ctrl_write ? (hresetn ? hwdata[0] : enable) : reset_value.enable;
+    sat_veto <= ctrl_write ? (hresetn ? hwdata[1] : sat_veto) : reset_value.sat_veto;
   end
 
   csu_clock_gate u_threshold_gate (
@@ -151,7 +153,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge threshold_gated_clk) begin
-    threshold <= threshold_write ? hwdata[15:0] : reset_value.threshold;
+    threshold <= threshold_write ? (hresetn ? hwdata[15:0] : threshold) : reset_value.threshold;
   end
 
   csu_clock_gate u_valley_gate (
@@ -162,7 +164,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge valley_gated_clk) begin
-    valley <= valley_write ? hwdata[1:0] : reset_value.valley;
+    valley <= valley_write ? (hresetn ? hwdata[1:0] : valley) : reset_value.valley;
   end
 
   csu_clock_gate u_map_shift_gate (
@@ -173,7 +175,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge map_shift_gated_clk) begin
-    map_shift <= map_shift_write ? hwdata[2:0] : reset_value.map_shift;
+    map_shift <= map_shift_write ? (hresetn ? hwdata[2:0] : map_shift) : reset_value.map_shift;
   end
 
   csu_clock_gate u_idle_limit_gate (
@@ -184,7 +186,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge idle_limit_gated_clk) begin
-    idle_limit <= idle_limit_write ? hwdata[15:0] : reset_value.idle_limit;
+    idle_limit <= idle_limit_write ? (hresetn ? hwdata[15:0] : idle_limit) : reset_value.idle_limit;
   end
 
   csu_clock_gate u_lat_min_gate (
@@ -195,7 +197,7 @@ module csu_ahb_regs
   );
 
   always_ff @(posedge lat_min_gated_clk) begin
-    lat_min <= lat_min_write ? hwdata[7:0] : reset_value.lat_min;
+    lat_min <= lat_min_write ? (hresetn ? hwdata[7:0] : lat_min) : reset_value.lat_min;
   end
 
   assign cfg.sat_veto   = sat_veto;
