@@ -208,8 +208,8 @@ internal counts whose timing the interface leaves free (the progress of the two 
 blocks over the banks), so they are given as bounds. Each can only lower ``cell_ready`` earlier than A does:
 
 - B holds while at most 8 closed clusters wait for their first pass, and fails while 13 or more wait. The
-  first pass takes the oldest waiting cluster once it has finished the one before and while fewer than 32
-  clusters have begun their first pass without their second.
+  first pass takes the oldest waiting cluster once it has finished the one before, within the limit given
+  below.
 - C holds while every bank has at least 2 addresses ready and 2 free queue places. Each bank keeps up to 4
   of its free blocks ready and refills one a cycle; its write queue drains one block a cycle unless either
   pass is reading that bank. Consecutive blocks of a cluster go to consecutive banks, and each new cluster
