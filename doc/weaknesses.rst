@@ -51,9 +51,8 @@ Known weaknesses
   clusters has room, so an abandoned cluster costs the stream up to two transfers.
 - An ``hresetn`` pulse that spans a single ``hclk`` edge can be missed by the synchronizer, which then keeps
   the configuration, while the register file's access flops do see it and drop the access in flight.
-- A write whose data phase is cut by ``hresetn`` loads whatever ``hwdata`` holds at that edge, and one
-  configuration transfer can carry that value before the reset values follow.
 - ``scripts/operand_isolation.sh`` takes the edge at which pass 2 takes a beat from pass 2's own read pointer.
   A take on a wrong edge that agreed with the clock gates would go unseen.
 - ``scripts/hresetn_paths.sh`` allows ``hresetn`` into every flop outside the handshakes, among them the
-  register file's access flops, which take it as a synchronous reset by design.
+  register file's access flops, which take it as a synchronous reset by design, and the configuration
+  registers, whose data inputs it holds at a write that it cuts.
