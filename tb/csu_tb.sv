@@ -21,6 +21,7 @@ module csu_tb;
   localparam int IDLE_RECORD_CYCLES = 1000;    // from an idle close to its record, sorter ready
   localparam int RESET_GRACE = 4;              // negedges after rst_n falls, the fourth samples edge 4
   localparam int READY_AFTER_RESET = 40;       // cycles from the core leaving reset to cell_ready
+  localparam int CUT_POSITIONS = 30;           // hclk cycles swept, over three configuration rounds
 
   // CLOCKS AND RESETS
   real  clk_period;
@@ -126,6 +127,8 @@ module csu_tb;
   bit         sub_valid_seen = 0;
   longint     ready_low_run = 0;
   longint     longest_ready_low = 0;
+  string      rest_watch = "";                 // while set, cell_ready must stay high, named by the case
+  bit         feeding = 0;                     // hidden splits kept ahead of the cell port
 
   bit         watch_first_ready = 0;
   bit         reset_probe = 0;                 // sorter ready at edges 3 and 4 of rst_n
@@ -155,6 +158,7 @@ module csu_tb;
   // records sent, sampled at every hclk edge, newest last
   localparam int STATUS_LAG = 44;              // 40 hclk cycles of lag, plus the sampling
   longint     records_history[$];
+  longint     hclk_edges = 0;
 
   function automatic void bench_fail(string text);
     errors++;
@@ -169,6 +173,7 @@ module csu_tb;
     reset_fall_edge = edge_count;
 
   always @(posedge hclk) begin
+    hclk_edges++;
     records_history.push_back(records_taken);
     if (records_history.size() > 2 * STATUS_LAG)
       void'(records_history.pop_front());
@@ -269,6 +274,10 @@ module csu_tb;
       ready_low_run++;
     if (ready_low_run > longest_ready_low)
       longest_ready_low = ready_low_run;
+    if (rest_watch != "" && model_enabled && !ready_sample) begin
+      bench_fail($sformatf("%s: cell_ready low at rest", rest_watch));
+      rest_watch = "";
+    end
 
     if (watch_first_ready && model_enabled && ready_sample) begin
       watch_first_ready = 0;
@@ -436,6 +445,17 @@ module csu_tb;
 
   function automatic void note_setting();
     model.add_setting(reg_threshold, reg_valley, reg_map_shift, reg_lat_min, reg_ctrl[1], edge_count + 1);
+  endfunction
+
+  function automatic void note_reset_values();
+    reg_threshold = 'h400;
+    reg_valley = 1;
+    reg_map_shift = 3;
+    reg_lat_min = 2;
+    reg_idle_limit = 'h1000;
+    reg_ctrl = 1;
+    model.idle_limit = reg_idle_limit;
+    note_setting();
   endfunction
 
   task automatic check_registers();
@@ -843,7 +863,31 @@ module csu_tb;
     return c;
   endfunction
 
-  function automatic int planned_kind(source_cluster source);
+  // One layer peak above 1100 and a faint layer of at most 300 two or more layers away, the cells in two
+  // columns 2 apart on the seed row. Threshold 0 gives a longitudinal split and map shift 0 a lateral one.
+  // A threshold of 512 or more with a map shift of 2 or more gives no split.
+  function automatic source_cluster make_hidden_split(int tag, int size);
+    source_cluster c;
+    int            seed_x;
+    int            seed_y;
+    int            peak_layer;
+    int            faint_layer;
+    c = new();
+    seed_x = $urandom_range(400) - 200;
+    seed_y = $urandom_range(400) - 200;
+    peak_layer = $urandom_range(20, 10);
+    faint_layer = peak_layer + ($urandom_range(1) ? 1 : -1) * $urandom_range(8, 2);
+    for (int i = 0; i < size; i++) begin
+      bit is_faint;
+      is_faint = i == 1 || (i == 3 && size > 6);
+      c.cells.push_back(pack_lane(is_faint ? $urandom_range(150, 10) : $urandom_range(2000, 1100),
+                                  seed_x + 2 * (i % 2), seed_y, is_faint ? faint_layer : peak_layer, tag, i == 0,
+                                  i == size - 1));
+    end
+    return c;
+  endfunction
+
+  function automatic int kind_under(source_cluster source, setting_t s);
     csu_cluster c;
     record_t    records[2];
     int         count;
@@ -852,8 +896,12 @@ module csu_tb;
     c = new();
     foreach (source.cells[i])
       c.cells.push_back(model.unpack_cell(source.cells[i]));
-    model.evaluate(c, model.current_setting(), records, count, kind, saturated);
+    model.evaluate(c, s, records, count, kind, saturated);
     return kind;
+  endfunction
+
+  function automatic int planned_kind(source_cluster source);
+    return kind_under(source, model.current_setting());
   endfunction
 
   // Prepared clusters, `open` at a time, cells picked at random among the open clusters
@@ -1211,6 +1259,126 @@ module csu_tb;
     // CTRL written in the first hclk cycles after hresetn, with the block at rest
     for (int delay = 0; delay < 3; delay++)
       disable_after_fabric_reset(delay);
+
+    // writes cut by hresetn
+    cut_ctrl_at_rest();
+    cut_settings_in_traffic();
+  endtask
+
+  // A write whose data phase ends at the first edge with hresetn low. The master's data register clears with
+  // the reset, so hwdata drops to 0 at the assertion. The release waits for an even hclk edge, so that every
+  // release meets clk at the same phase and the round restarts the same way each time.
+  task automatic cut_write(logic [11:0] address, int value, int low_cycles);
+    @(negedge hclk);
+    ahb_address(address, 1);
+    @(posedge hclk);
+    #(0.1 * hclk_period);
+    ahb_idle();
+    hwdata = value;
+    @(negedge hclk);
+    hresetn = 0;
+    hwdata = 0;
+    repeat (low_cycles) @(negedge hclk);
+    if (hclk_edges % 2 == 1)
+      @(negedge hclk);
+    hresetn = 1;
+    note_reset_values();
+  endtask
+
+  // The address phase moves by one hclk cycle against the configuration round from one position to the next,
+  // because the round restarts at every release.
+  task automatic cut_ctrl_at_rest();
+    for (int position = 0; position < CUT_POSITIONS; position++) begin
+      rest_watch = $sformatf("CTRL write cut by hresetn at position %0d", position);
+      repeat (position) @(negedge hclk);
+      cut_write(ADDR_CTRL, 1, $urandom_range(39, 10));
+      wait_cycles(SETTLE_CYCLES + 16);
+    end
+    rest_watch = "";
+    check_registers();
+  endtask
+
+  // THRESHOLD and MAP_SHIFT written with the value in use and cut by hresetn, under a stream of hidden splits
+  // and random clusters
+  task automatic cut_settings_in_traffic();
+    setting_t    in_use;
+    logic [11:0] addresses[2];
+    string       names[2];
+    int          values[2];
+    int          errors_before;
+    longint      release_edge;
+    addresses = '{ADDR_THRESHOLD, ADDR_MAP_SHIFT};
+    names = '{"THRESHOLD", "MAP_SHIFT"};
+    in_use = '{threshold: 'h200, valley: 2, map_shift: 2, lat_min: 2, sat_veto: 0, cycle: 0};
+    values = '{in_use.threshold, in_use.map_shift};
+    configure(in_use.threshold, in_use.valley, in_use.map_shift, in_use.lat_min, 'h1000);
+
+    feeding = 1;
+    fork
+      feed_hidden_splits(in_use);
+    join_none
+
+    foreach (addresses[k]) begin
+      for (int position = 0; position < CUT_POSITIONS; position++) begin
+        errors_before = model.errors;
+        repeat (position) @(negedge hclk);
+        cut_write(addresses[k], values[k], $urandom_range(39, 10));
+        release_edge = edge_count;
+        configure(in_use.threshold, in_use.valley, in_use.map_shift, in_use.lat_min, 'h1000);
+
+        // A cluster that entered pass 1 before the reset values arrived closed before then as well. The fixed
+        // wait covers its record and keeps the next address phase one hclk cycle on against the round.
+        wait_cycles(300);
+        while (model.ordered.size() > 0 && model.ordered[0].close_cycle <= release_edge + SETTLE_CYCLES)
+          @(negedge clk);
+        if (model.errors != errors_before)
+          bench_fail($sformatf("%s cut at position %0d: %0d records match no setting in use",
+                               names[k], position, model.errors - errors_before));
+      end
+    end
+    feeding = 0;
+    drain("writes cut by hresetn");
+    check_registers();
+    check_counters("writes cut by hresetn");
+  endtask
+
+  // Clusters of 4 to 30 cells in batches of eight, every other one a hidden split, kept ahead of the port
+  // while feeding is set
+  task automatic feed_hidden_splits(setting_t in_use);
+    setting_t reset_values;
+    setting_t zero_threshold;
+    setting_t zero_shift;
+    int       tag;
+    int       unplanned;
+    reset_values = '{threshold: 'h400, valley: 1, map_shift: 3, lat_min: 2, sat_veto: 0, cycle: 0};
+    zero_threshold = in_use;
+    zero_threshold.threshold = 0;
+    zero_shift = in_use;
+    zero_shift.map_shift = 0;
+    tag = 0;
+    unplanned = 0;
+    while (feeding) begin
+      if (beat_queue.size() < 32) begin
+        source_cluster batch[$];
+        for (int i = 0; i < 8; i++) begin
+          source_cluster c;
+          tag = tag % 250 + 1;
+          if (i % 2 == 0) begin
+            c = make_hidden_split(tag, $urandom_range(30, 4));
+            if (kind_under(c, in_use) != 0 || kind_under(c, reset_values) != 0 || kind_under(c, zero_threshold) != 1
+                || kind_under(c, zero_shift) != 2)
+              unplanned++;
+          end else begin
+            c = make_cluster(tag, $urandom_range(30, 4));
+          end
+          batch.push_back(c);
+        end
+        queue_prepared(batch, 8);
+      end
+      @(negedge clk);
+    end
+    if (unplanned > 0)
+      bench_fail($sformatf("%0d hidden splits without the planned kinds", unplanned));
   endtask
 
   // A delay of 0 puts the address phase in the first hclk cycle with hresetn high.
@@ -2107,7 +2275,7 @@ module csu_tb;
       "workload":       begin watchdog_cycles = 60000;  run_workload();       end
       "latency":        begin watchdog_cycles = 10000;  run_latency();        end
       "core_reset":     begin watchdog_cycles = 30000;  run_core_reset();     end
-      "fabric_reset":   begin watchdog_cycles = 30000;  run_fabric_reset();   end
+      "fabric_reset":   begin watchdog_cycles = 60000;  run_fabric_reset();   end
       "malformed":      begin watchdog_cycles = 100000; run_malformed();      end
       "config":         begin watchdog_cycles = 40000;  run_config();         end
       "backpressure":   begin watchdog_cycles = 50000;  run_backpressure();   end
