@@ -409,3 +409,31 @@ design now carries the fixes below, and each test fails on release 1.3's RTL and
      - ``scripts/operand_isolation.sh``, with cells counted from the beats that enter pass 2
      - passes (run 020, final netlist)
 
+
+Faults found in release 1.5
+---------------------------
+
+One fault was found in release 1.5's RTL after its sign-off. The design now carries the fix below, and its
+test fails on release 1.5's RTL and passes on the fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R8
+     - A write whose data phase ended at the first ``hclk`` edge with ``hresetn`` low loaded ``hwdata``,
+       which the master may change once the reset is asserted. A request that started at the next edge
+       carried that value to the core before the reset values followed, so the core took ``enable`` 0 at
+       rest, or processed clusters under a threshold or map shift of 0.
+     - high
+     - Each configuration register keeps its value when its write meets ``hresetn`` low, so the pin enters
+       only the registers' data inputs, never a gate enable or a handshake flop.
+     - fabric_reset run (``CTRL``, ``THRESHOLD`` and ``MAP_SHIFT`` writes cut by ``hresetn`` at 30
+       ``hclk`` positions against the configuration round, ``hwdata`` 0 from the assertion)
+     - passes (bench)
