@@ -179,9 +179,21 @@ route: $(BUILD_DIR)/5_route.odb
 $(STAMPS)/eco.inputs: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_eco.odb,$(ROUTE_STAMP))
 
+# An attempt whose router stops on a pin without an access point lists that pin's cell, and the
+# next attempt routes the cell's nets again. The list belongs to the inputs' stamp, so a new make
+# on the same inputs starts from it and a change of inputs starts it empty.
+ECO_REROUTE = $(BUILD_DIR)/5_eco_reroute.txt
+ECO_ATTEMPTS = 4
+
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
-	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	@cmp -s $< $(ECO_REROUTE).inputs || { rm -f $(ECO_REROUTE); cp $< $(ECO_REROUTE).inputs; }
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  listed=$$(cat $(ECO_REROUTE) 2> /dev/null | wc -l); \
+	  ECO_REROUTE=$(ECO_REROUTE) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log && break; \
+	  [ $$attempt -lt $(ECO_ATTEMPTS) ] && [ $$(cat $(ECO_REROUTE) 2> /dev/null | wc -l) -gt $$listed ] || exit 1; \
+	  cp $(LOGS)/5_eco.log $(LOGS)/5_eco_attempt$$attempt.log; \
+	done
 	$(finish)
 
 eco: $(BUILD_DIR)/5_eco.odb

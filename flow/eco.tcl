@@ -460,6 +460,23 @@ if {$hold_left < $hold_target || $electrical_left > 0} {
   }
   puts "ECO: [dict size $changed] cells added or moved, $refilled fill cells placed anew"
 
+  # A cell named in the reroute list stopped an earlier attempt's router with DRT-1231 (a pin
+  # without an access point), on a net that the ECO did not touch. Its nets are routed again too.
+  set reroute_cells [dict create]
+  if {[file exists $::env(ECO_REROUTE)]} {
+    set source [open $::env(ECO_REROUTE)]
+    foreach name [split [string trim [read $source]] "\n"] {
+      if {$name ne ""} {
+        if {[$block findInst $name] eq "NULL"} {
+          utl::error FLW 70 "no cell $name for the reroute list"
+        }
+        dict set reroute_cells $name 1
+      }
+    }
+    close $source
+  }
+  puts "ECO: [dict size $reroute_cells] cells in the reroute list"
+
   # A net whose pins changed or moved loses its wire, and the router connects it again.
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -469,7 +486,8 @@ if {$hold_left < $hold_target || $electrical_left > 0} {
     set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set cell [[$iterm getInst] getName]
+        if {[dict exists $changed $cell] || [dict exists $reroute_cells $cell]} {
           set touched 1
           break
         }
@@ -490,7 +508,19 @@ if {$hold_left < $hold_target || $electrical_left > 0} {
 # DETAILED ROUTE
 if {$rerouted > 0} {
   set_thread_count $::env(ROUTE_THREADS)
-  tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]
+  set drt_log ""
+  if {[catch {tee -variable drt_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]} message]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+    if {![llength $pins]} {
+      utl::error FLW 71 "detailed route stopped: $message"
+    }
+    set list [open $::env(ECO_REROUTE) a]
+    foreach {line pin} $pins {
+      puts $list [regsub {/[^/]+$} $pin {}]
+    }
+    close $list
+    utl::error FLW 69 "detailed route stopped at [join [dict values $pins] {, }], whose cells join the reroute list"
+  }
   set_thread_count $::env(NUM_THREADS)
   set counts [regexp -all -inline {Number of violations = [0-9]+} $drt_log]
   if {![llength $counts]} {
