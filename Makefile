@@ -17,7 +17,7 @@ REPORTS = $(BUILD_DIR)/reports
 
 export BUILD_DIR TOP NUM_THREADS RTL_FILES FUNC_SDC SHIFT_SDC DESIGN_JSON BENCH_PERIOD_NS USEFUL_SKEW POWER_SETTINGS
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
-export SLOW_LIB_FILES FAST_LIB_FILES FLOP_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES FLOP_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS
 export ABC_SCRIPT ADDER_EXTRA_MAP ABC_DRIVER_CELL ABC_LOAD_FF
 export TIEHI_CELL TIELO_CELL BUFFER_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y UTILIZATION_TARGET UTILIZATION_TOLERANCE
@@ -28,7 +28,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 
-.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco final views power-views input-hold signoff signoff-checks ci ci-checks ci-layout clean FORCE
+.PHONY: all synth floorplan gpl place scan bumps picture cts grt congestion route eco slew final views power-views input-hold signoff signoff-checks ci ci-checks ci-layout clean FORCE
 all: place
 
 # STAGE STAMPS
@@ -198,10 +198,24 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.inputs
 
 eco: $(BUILD_DIR)/5_eco.odb
 
+# CLOCK SLEW AT TT
+# The specification's 60 ps at every register clock pin, at the corner that sign-off reads it
+CLOCK_SLEW_LIMIT = 60.0
+
+$(STAMPS)/slew.inputs: $(BUILD_DIR)/5_eco.odb flow/clock_slew.tcl $(BACK_END_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(LAYOUT_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
+
+$(BUILD_DIR)/5_slew.odb: $(STAMPS)/slew.inputs
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
+	$(finish)
+
+slew: $(BUILD_DIR)/5_slew.odb
+
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
+FINAL_INPUT = $(BUILD_DIR)/5_slew.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
