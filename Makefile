@@ -201,6 +201,7 @@ eco: $(BUILD_DIR)/5_eco.odb
 # CLOCK SLEW AT TT
 # The specification's 60 ps at every register clock pin, at the corner that sign-off reads it
 CLOCK_SLEW_LIMIT = 60.0
+TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
 
 $(STAMPS)/slew.inputs: $(BUILD_DIR)/5_eco.odb flow/clock_slew.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(LAYOUT_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))

@@ -29,7 +29,6 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
 
 SLOW_LIB_FILES = $(strip $(call corner_libs,SS))
 FAST_LIB_FILES = $(strip $(call corner_libs,FF))
-TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
 
 # The SRAMs have a typical view only, which both corners read.
 MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
