@@ -407,7 +407,7 @@ design now carries the fixes below, and each test fails on release 1.3's RTL and
      - medium
      - Each assignment lane keeps its own copy of the deltas behind its lane's gate.
      - ``scripts/operand_isolation.sh``, with cells counted from the beats that enter pass 2
-     - passes (run 020, final netlist)
+     - passes (run 021, final netlist)
 
 
 Faults found in release 1.5

@@ -14,18 +14,18 @@ Known weaknesses
   It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
 - The bench has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
-- The ``rtl`` check proves all but 8 of 51,001 compare points (run 020). Those 8 (carry bits of the pass-2 lanes'
+- The ``rtl`` check proves all but 8 of 51,001 compare points (run 021). Those 8 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
-- 3,086 hold buffers remain (run 020), against the target of 3,000. 1,485 of them sit on 555
+- 3,277 hold buffers remain (run 021), against the target of 3,000. 1,788 of them sit on 605
   SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
   that took fewer took utilization below 52% (run 011).
-- Standard cells draw 25.239 mW at full load (run 020), against the target of 24.69 mW. The
-  clock tree, 6.58 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
+- Standard cells draw 25.191 mW at full load (run 021), against the target of 24.69 mW. The
+  clock tree, 6.81 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
   above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO stage's LVT
   to RVT step for power ends 0.3 ps under its 20 ps setup floor (run 012) and is undone whole, so only the
   SLVT to LVT swaps stand. A revert limited to the paths under the floor was not tried.
-- Sign-off's hold at FF is 0.1 ps (run 020), at a scan input from ``scan_in[5]``. The ECO stage ended at
-  5.6 ps in its own timing, which reads that path from the flow's extraction.
+- Sign-off's hold at FF is 5.1 ps (run 021), at an output skid register's D pin. The ECO stage's hold
+  target is 5 ps, so the block leaves little of the few ps that flat timing at the top can lose.
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
   which is fewer than it places (2,677). ``scripts/hold_buffers.tcl`` counts the instances.
 - The flow repairs hold with the functional SDC only. The scan flops' SI pins keep their hold checks
@@ -36,8 +36,8 @@ Known weaknesses
   functional ones.
 - The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
   the fast model.
-- The cell stream must hold its value for 196.1 ps after the ``clk`` edge at the pin at FF (296.1 ps at
-  SS; run 020, ``make input-hold``), against a budget that assumes no arrival before the mean clock
+- The cell stream must hold its value for 188.9 ps after the ``clk`` edge at the pin at FF (288.6 ps at
+  SS; run 021, ``make input-hold``), against a budget that assumes no arrival before the mean clock
   arrival. The top must check its earliest arrivals against these figures (integration notes, Ports and
   budgets).
 - The bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any single
@@ -56,3 +56,16 @@ Known weaknesses
 - ``scripts/hresetn_paths.sh`` allows ``hresetn`` into every flop outside the handshakes, among them the
   register file's access flops, which take it as a synchronous reset by design, and the configuration
   registers, whose data inputs it holds at a write that it cuts.
+- ``scripts/reset_xcheck.sh`` fails on run 021's netlists: in the four-state simulation ``sub_valid`` is
+  unknown from 507 ns, after the first cluster. Unwritten split pipeline data (``layer_m4``, ``v0_limit``)
+  reach one ``kind`` bit of a decision-queue entry and then pass 2's ``credits``. Release 1.5's netlists,
+  whose core RTL is the same, pass the same bench (run 020), so the unknown is taken to be the simulation's
+  pessimism on this netlist's structure. That rests on reasoning about the two netlists, not on a proof,
+  and the check stays open.
+- The clock slew stage swaps flavours only. Run 021's one pin over 60 ps at TT, 60 um from its
+  BUFx12 on a mid-level net of the pass-1 snapshot gate, ends at 59.86 ps with the SLVT driver, so the
+  margin is 0.14 ps. A register hung on a mid-level tree net is the cause, and the tree stage does not
+  prevent it.
+- The ECO stage's detailed route can stop on a pin without an access point (DRT-1231) on a net that the
+  ECO did not touch. The stage then lists the pin's cell and runs again, which costs a whole attempt (run
+  021's first attempt stopped at ``u_store.g_pass[31].stored[4]_reg/SE``).

@@ -218,3 +218,13 @@ area without fill, taps or macros.
      - 104,284
      - 15,393
      - :doc:`020-release-1.5`
+   * - 021
+     - release 1.6: the register file's repair from an empty folder to GDS, the clock slew stage, SIGNOFF PASS (28 passed)
+     - +20.2 / +599.5 (sign-off)
+     - 0
+     - +5.1
+     - 0
+     - 0 (router and deck)
+     - 103,967
+     - 15,348
+     - :doc:`021-release-1.6`
