@@ -278,12 +278,13 @@ power-views: $(BUILD_DIR)/final.odb
 # SIGN-OFF
 # The command reads final.odb, final.gds and 1_synth.v, and the project's own checks run
 # beside it whatever its verdict. A check that cannot run fails like one that misses its target.
+# reset_xcheck runs on the final and on the synthesized netlist (reset_xcheck_synth).
 # An own check's miss that signoff/pending lists under its name (a key without a colon) is
 # reported as open, as the command reports its own listed misses.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS =
-CHECK_SHELL ?= hresetn_paths reset_xcheck scan_shift power_report full_load_power operand_isolation
+CHECK_SHELL ?= hresetn_paths reset_xcheck reset_xcheck_synth scan_shift power_report full_load_power operand_isolation
 CHECK_TCL ?= gating_share slvt_share utilization hold_buffers
 
 SIGNOFF_CONFIG = $(DESIGN)
@@ -298,9 +299,11 @@ signoff-checks: $(BUILD_DIR)/final.odb
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff \
 	  > $(LOGS)/8_signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(CHECK_SHELL); do \
-	  if [ ! -e scripts/$$check.sh ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
+	  script=$${check%_synth}; \
+	  if [ ! -e scripts/$$script.sh ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \
 	  case $$check in \
 	    reset_xcheck) arguments="$(BUILD_DIR)/final.v $(CHECKS_DIR)/reset_xcheck" ;; \
+	    reset_xcheck_synth) arguments="$(BUILD_DIR)/1_synth.v $(CHECKS_DIR)/reset_xcheck_synth" ;; \
 	    scan_shift) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/scan_chains.rpt $(CHECKS_DIR)/scan_shift" ;; \
 	    power_report) arguments="$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(CHECKS_DIR)/power" ;; \
 	    full_load_power) arguments="$(CHECKS_DIR)/power/power.rpt" ;; \
@@ -308,7 +311,7 @@ signoff-checks: $(BUILD_DIR)/final.odb
 	    *) arguments="" ;; \
 	  esac; \
 	  echo "CHECK $$check"; \
-	  bash scripts/$$check.sh $$arguments 2>&1 | tee $(LOGS)/8_$$check.log || failed="$$failed $$check"; \
+	  bash scripts/$$script.sh $$arguments 2>&1 | tee $(LOGS)/8_$$check.log || failed="$$failed $$check"; \
 	done; \
 	for check in $(CHECK_TCL); do \
 	  if [ ! -e scripts/$$check.tcl ]; then echo "CHECK $$check: script missing" >&2; failed="$$failed $$check"; continue; fi; \

@@ -193,8 +193,9 @@ snapshot and four reads by the split decision). A cluster of n cells takes ``cei
 Pass 1 accumulates each bin in one cycle, because successive blocks hit the same bin. The stage before
 decodes layer and map bin to one-hot and forms E_a, E_b and E_a + E_b, so the bin stage is a 4:1 operand
 select, one 16-bit saturating add and the register. The saturation uses the adder's carry out and needs no
-separate compare. At a cluster end the bins are copied to a snapshot register while the next cluster loads
-its first operands, so back-to-back clusters cost no bubble.
+separate compare. The bins take the core reset, with their clock gate opened for it, so that they hold no
+unknown value ahead of the first beat's clear. At a cluster end the bins are copied to a snapshot register
+while the next cluster loads its first operands, so back-to-back clusters cost no bubble.
 
 The split decision reads the four histogram words and is pipelined over about 12 cycles, accepting a new
 cluster every 8. It captures the cluster's side-table settings with the words, the veto as ``cap_veto``.

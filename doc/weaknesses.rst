@@ -56,12 +56,10 @@ Known weaknesses
 - ``scripts/hresetn_paths.sh`` allows ``hresetn`` into every flop outside the handshakes, among them the
   register file's access flops, which take it as a synchronous reset by design, and the configuration
   registers, whose data inputs it holds at a write that it cuts.
-- ``scripts/reset_xcheck.sh`` fails on run 021's netlists: in the four-state simulation ``sub_valid`` is
-  unknown from 507 ns, after the first cluster. Unwritten split pipeline data (``layer_m4``, ``v0_limit``)
-  reach one ``kind`` bit of a decision-queue entry and then pass 2's ``credits``. Release 1.5's netlists,
-  whose core RTL is the same, pass the same bench (run 020), so the unknown is taken to be the simulation's
-  pessimism on this netlist's structure. That rests on reasoning about the two netlists, not on a proof,
-  and the check stays open.
+- Pass 2's subcluster accumulators (count, energy and moments) have no reset and are cleared by a select
+  on a cluster's first beat, as pass 1's bins were before they took the core reset. They reach only the
+  record's data, which ``scripts/reset_xcheck.sh`` does not judge, so a four-state simulation of a netlist
+  could show unknown record data after reset that the check does not report.
 - The clock slew stage swaps flavours only. Run 021's one pin over 60 ps at TT, 60 um from its
   BUFx12 on a mid-level net of the pass-1 snapshot gate, ends at 59.86 ps with the SLVT driver, so the
   margin is 0.14 ps. A register hung on a mid-level tree net is the cause, and the tree stage does not

@@ -316,17 +316,26 @@ module csu_pass1
     end
   end
 
+  // The first beat's clear makes the bins' old value irrelevant, but in the
+  // gates a four-state simulation may not see it masked. The bins therefore
+  // take the core reset, and their clock gate opens for it.
   csu_clock_gate u_gate_bins (
     .clk         (clk),
-    .enable      (s3_valid),
+    .enable      (s3_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bins_clk)
   );
 
   always_ff @(posedge bins_clk) begin
-    profile <= profile_next;
-    clip    <= clip_next;
-    hits    <= hits_next;
+    if (!rst_n) begin
+      profile <= '0;
+      clip    <= '0;
+      hits    <= '0;
+    end else begin
+      profile <= profile_next;
+      clip    <= clip_next;
+      hits    <= hits_next;
+    end
   end
 
   // SNAPSHOT
