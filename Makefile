@@ -203,12 +203,12 @@ eco: $(BUILD_DIR)/5_eco.odb
 CLOCK_SLEW_LIMIT = 60.0
 TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
 
-$(STAMPS)/slew.inputs: $(BUILD_DIR)/5_eco.odb flow/clock_slew.tcl $(BACK_END_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(LAYOUT_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
+$(STAMPS)/slew.inputs: $(BUILD_DIR)/5_eco.odb flow/clock_slew.tcl flow/extract.tcl $(BACK_END_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(ROUTE_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
 
 $(BUILD_DIR)/5_slew.odb: $(STAMPS)/slew.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
-	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
 	$(finish)
 
 slew: $(BUILD_DIR)/5_slew.odb

@@ -1,6 +1,8 @@
 # Sign-off checks the slew at every register clock pin at TT, a corner that the flow's repairs do not
-# load. A net with a pin over the limit gets a faster flavour of its driver, which keeps the footprint
-# and the pins, so no wire changes.
+# load. A net with a pin over the limit first gets a faster flavour of its driver, which keeps the
+# footprint and the pins, so no wire changes. Where the driver has no faster flavour left, the pins
+# over the limit get a buffer of the driver's type at their centre, and the two nets are routed
+# again.
 set start [clock seconds]
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -18,6 +20,7 @@ foreach lib [concat $::env(TYPICAL_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 
 # DESIGN
 read_db $build/5_eco.odb
+source [file join [file dirname [info script]] extract.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_spef $build/5_eco_after.spef
@@ -38,13 +41,17 @@ proc slow_clock_pins {limit} {
 # SWAPS
 set faster {R L L SL}
 set output [open $reports/5_slew.rpt w]
+set swaps 0
 for {set round 1} {$round <= 2} {incr round} {
   set drivers [dict create]
   foreach entry [slow_clock_pins $limit] {
     lassign $entry pin slew
     puts $output [format "round %d  %-60s %6.1f ps" $round [get_full_name $pin] $slew]
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+        dict set drivers $inst 1
+      }
     }
   }
   if {![dict size $drivers]} {
@@ -52,14 +59,116 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   foreach inst [dict keys $drivers] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
-      utl::error FLW 72 "no faster flavour of $master for [$inst getName]"
-    }
+    regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour
     set swapped ${base}_ASAP7_75t_[dict get $faster $flavour]
     $inst swapMaster [[ord::get_db] findMaster $swapped]
     puts $output "round $round  [$inst getName] $master -> $swapped"
     puts "SLEW: [$inst getName] $master -> $swapped"
+    incr swaps
   }
+}
+
+# BUFFERS
+# The pins that the swaps left, by net. Each net's slow pins move to a new buffer of the driver's
+# type at their centre, which the legalizer places with every other cell locked.
+set groups [dict create]
+foreach entry [slow_clock_pins $limit] {
+  lassign $entry pin slew
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set buffers {}
+if {[dict size $groups]} {
+  set fill_cells {}
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach flavour {L R SL} {
+      lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+  }
+  remove_fillers
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set touched {}
+  set index 0
+  dict for {net pins} $groups {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {$x / [llength $pins] / $units}]
+    set y [expr {$y / [llength $pins] / $units}]
+    # The resizer appends a number to the names given.
+    insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets $net] -load_pins $pins \
+      -location [list $x $y] -buffer_name clkslew_buf_$index -net_name clkslew_net_$index
+    puts $output [format "buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
+    puts [format "SLEW: buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
+    lappend touched $net
+    incr index
+  }
+
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      lappend status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend buffers [$inst getName]
+    }
+  }
+  if {[llength $buffers] != $index} {
+    utl::error FLW 78 "[llength $buffers] new cells for $index buffers"
+  }
+  detailed_placement
+  foreach {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  foreach supply {VDD VSS} {
+    if {[catch {check_power_grid -net $supply} message]} {
+      utl::error FLW 74 "check_power_grid failed on $supply after the buffers: $message"
+    }
+  }
+
+  foreach net $touched {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  set_thread_count $::env(ROUTE_THREADS)
+  set drt_log ""
+  if {[catch {tee -variable drt_log [list detailed_route -output_drc $reports/5_slew_drc.rpt -verbose 1]} message]} {
+    utl::error FLW 75 "detailed route stopped: $message"
+  }
+  set_thread_count $::env(NUM_THREADS)
+  set counts [regexp -all -inline {Number of violations = [0-9]+} $drt_log]
+  if {![llength $counts]} {
+    utl::error FLW 76 "the detailed router reported no violation count"
+  }
+  puts "SLEW: router violations by pass: [join [regexp -all -inline {[0-9]+} [join $counts]] {, }]"
+  regexp {([0-9]+)$} [lindex $counts end] -> violations
+  if {$violations != 0} {
+    utl::error FLW 77 "$violations router violations after the buffers, see $reports/5_slew_drc.rpt"
+  }
+  extract $build/5_slew.spef
 }
 
 # RESULT
@@ -73,7 +182,7 @@ close $output
 if {[llength $left]} {
   utl::error FLW 73 "[llength $left] register clock pins over $limit ps at TT after the swaps, see $reports/5_slew.rpt"
 }
-puts [format "SLEW: worst register clock slew at TT %.2f ps (limit %.1f ps)" $worst $limit]
+puts [format "SLEW: %d flavour swaps, %d buffers; worst register clock slew at TT %.2f ps (limit %.1f ps)" $swaps [llength $buffers] $worst $limit]
 
 write_db $build/5_slew.odb
 puts "SLEW: done in [expr {[clock seconds] - $start}] s"
