@@ -16,7 +16,7 @@ the clock period ``BENCH_PERIOD_NS`` (``design.json`` and 1.0 ns unless set).
    * - ``scripts/scan_shift.sh``
      - a pattern through all eight chains of the final netlist
    * - ``scripts/reset_xcheck.sh``
-     - no unknown control output after reset, four-state (Icarus) on the netlist
+     - no unknown control output or read data after reset, four-state (Icarus), on the final netlist and, as ``reset_xcheck_synth``, on the synthesized one
    * - ``scripts/power_report.sh``
      - idle, partial and full-load power at TT with the extracted parasitics, by group, and the idle and partial ratios
    * - ``scripts/gating_share.tcl``

@@ -407,7 +407,7 @@ design now carries the fixes below, and each test fails on release 1.3's RTL and
      - medium
      - Each assignment lane keeps its own copy of the deltas behind its lane's gate.
      - ``scripts/operand_isolation.sh``, with cells counted from the beats that enter pass 2
-     - passes (run 021, final netlist)
+     - passes (run 022, final netlist)
 
 
 Faults found in release 1.5
@@ -437,3 +437,30 @@ test fails on release 1.5's RTL and passes on the fixed one.
      - fabric_reset run (``CTRL``, ``THRESHOLD`` and ``MAP_SHIFT`` writes cut by ``hresetn`` at 30
        ``hclk`` positions against the configuration round, ``hwdata`` 0 from the assertion)
      - passes (bench)
+
+Faults found in release 1.6
+---------------------------
+
+One fault was found in release 1.6's netlists after its sign-off. The design now carries the fix below,
+and its check fails on release 1.6's synthesized netlist and passes on the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R9
+     - Pass 1's bins had no reset and were cleared by a select on a cluster's first beat. In the
+       synthesized gates of one bin the select was merged into the adder in a form where a four-state
+       simulation could not see the old value masked, so the power-up unknown passed the clear, reached
+       the split decision and made ``sub_valid`` unknown after the first cluster. No port carried wrong
+       data, but the four-state reset check that the requirements ask for failed.
+     - low
+     - The bins take the core reset, and their clock gate opens for it.
+     - ``scripts/reset_xcheck.sh`` on the synthesized and on the final netlist (``make signoff`` runs both)
+     - passes (run 022, both netlists)

@@ -6,7 +6,7 @@ trigger processor uses six instances, one per 60-degree endcap sector. What is s
 registers is specified in the interface note, and the floorplan and budgets are derived in the plan.
 
 Every view is built by ``make views`` from the final routed database of the checkout and read back once
-before the target ends. The figures below are those of run 021.
+before the target ends. The figures below are those of run 022.
 
 Outline and pins
 ----------------
@@ -50,7 +50,7 @@ on the north edge. Pins are 0.1 um deep on their routing tracks, and the LEF giv
      - x 155.09 to 231.55
 
 The spans are those of the frozen-outline floorplan. The LEF read-back of ``make views`` checks every pin's
-side and layer against them (``reports/7_views_block.rpt``, run 021).
+side and layer against them (``reports/7_views_block.rpt``, run 022).
 
 The chip must keep the clusterer close to the west edge and the sorter close to the east edge, because
 the cell stream leaves the block only about 320 ps of its cycle (see Ports and budgets).
@@ -80,11 +80,11 @@ A chip with a different bump plan over the block needs a new IR analysis.
      - Static drop, block only
      - At a power of
    * - VDD
-     - 1.07% (7.5 mV), run 021
-     - 48.7 mW at TT on the workload, SRAMs as estimated
+     - 1.03% (7.2 mV), run 022
+     - 48.8 mW at TT on the workload, SRAMs as estimated
    * - VSS
-     - 1.17% (8.2 mV), run 021
-     - 48.7 mW at TT on the workload, SRAMs as estimated
+     - 1.08% (7.6 mV), run 022
+     - 48.8 mW at TT on the workload, SRAMs as estimated
 
 The specification's 2% per rail (14 mV of 0.7 V) is met by the block alone, fed at its M9 pins as above.
 The chip's own drop to those pins adds to the block's, so the chip must keep its share to what the 2%
@@ -106,21 +106,21 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 30 ps
-     - 362.8 ps (run 021)
-     - 214.9 ps (run 021)
+     - 368.4 ps (run 022)
+     - 218.3 ps (run 022)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 75 ps
-     - 160.2 ps (run 021)
-     - 92.7 ps (run 021)
+     - 159.3 ps (run 022)
+     - 92.0 ps (run 022)
 
 The mean arrival is the insertion delay that the top must balance. The block's registers see each clock on
 average that long after its pin, so the chip clock must reach ``clk`` that much earlier than it reaches the
 clusterer's and the sorter's registers, and ``hclk`` that much earlier than the AHB master's. The skew
-inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 021
-the registers on ``clk`` see the clock 324.9 to 402.4 ps after the pin at SS (188.3 to 246.5 ps at FF). The
-SRAM clock pins lie 20.6 ps before the mean (the histogram buffer) to 17.9 ps after it (bank 2) at SS.
+inside the block and the latency of each macro clock pin are in ``reports/6_final_clock.rpt``. In run 022
+the registers on ``clk`` see the clock 321.5 to 414.9 ps after the pin at SS (190.0 to 253.6 ps at FF). The
+SRAM clock pins lie 42.0 ps before the mean (the histogram buffer) to 17.7 ps after it (bank 1) at SS.
 
 The two clocks need no phase or frequency relation. Every crossing between them is inside the block (the
 configuration and status handshakes). The block's constraints bound those paths to 1 ns without clock
@@ -168,7 +168,7 @@ edge and must stay valid for L ps after it.
 
 The block's own hold requirement at its inputs is given below as a time after the clock edge at the block
 pin, so that the top can check it directly against its earliest arrivals. It is the worst input of each
-interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 021 with the input delays
+interface, from OpenSTA on the delivered netlist, SPEF and functional SDC of run 022 with the input delays
 set to 0 at the clock pin, one corner a session (``make input-hold``, ``reports/7_input_hold.rpt``), and
 includes the 8 ps hold uncertainty and the OCV derates. 22 of the 52 AHB inputs have no hold path, since the
 block does not read them (``haddr[1:0]``, ``htrans[0]``, ``hsize``, ``hwdata[31:16]``).
@@ -182,20 +182,20 @@ block does not read them (``haddr[1:0]``, ``htrans[0]``, ``hsize``, ``hwdata[31:
      - Hold after the pin edge, FF
    * - AHB inputs
      - ``hclk``
-     - 80.7 ps (``haddr[10]``)
-     - 64.1 ps (``haddr[10]``)
+     - 109.3 ps (``haddr[10]``)
+     - 74.9 ps (``haddr[10]``)
    * - ``cell_data``, ``cell_valid``
      - ``clk``
-     - 288.6 ps (``cell_valid``)
-     - 188.9 ps (``cell_valid``)
+     - 296.4 ps (``cell_valid``)
+     - 194.1 ps (``cell_data[49]``)
    * - ``sub_ready``
      - ``clk``
-     - 235.2 ps
-     - 177.3 ps
+     - 220.1 ps
+     - 164.6 ps
 
 The budgets above assume no arrival before L, which is later than each of these figures. The cell stream
-has the least to spare: at FF it may change no earlier than 188.9 ps after the ``clk`` edge at the pin,
-26.0 ps before the mean arrival.
+has the least to spare: at FF it may change no earlier than 194.1 ps after the ``clk`` edge at the pin,
+24.2 ps before the mean arrival.
 
 The AHB window is 4 KB (``haddr[11:0]``). The chip decoder asserts ``hsel`` for it. Every access completes
 with no wait state and an OKAY response, and ``hsize`` is not decoded. ``hreadyout``, ``hresp`` and
@@ -272,7 +272,7 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
 The stitch gives 2,065 flops on chains 0 to 5 and 2,064 on chains 6 and 7 (16,518 in all). Within 16 um
 tiles a chain takes one clock gate's registers at a time. The chains are reordered once the tree is built.
 Within each 16 um stretch, the runs of one gate go in falling order of their clock arrival at FF, with the
-lengths, ends and parity of the stitch. In run 021 that took the chain wire from 49.2 to 52.0 mm
+lengths, ends and parity of the stitch. In run 022 that took the chain wire from 48.4 to 51.6 mm
 (``reports/4_cts_scan_order.rpt``). Every stage inverts, because the scan flops have only a QN
 output, so the parity in the table follows from the length and the patterns must allow for it. A tester
 pattern must take the chain lengths from ``reports/scan_chains.rpt`` of the delivered database.
@@ -350,12 +350,12 @@ SRAM part of every power figure are therefore estimates.
 Known weaknesses
 ----------------
 
-- The block signed off in run 021 with a hold margin of 5.1 ps at FF (``u_proc.u_pass2.result_ex[52]_reg``
-  to ``u_proc.u_out.skid_last_data[65]_reg``) and setup of 20.2 ps at SS. The top must check its earliest input
-  arrivals against the hold figures under Ports and budgets, and drive ``scan_in`` no earlier than its SDC
-  says.
+- The block signed off in run 022 with a hold margin of 5.1 ps at FF (``u_proc.u_pass1.profile[362]_reg``
+  to ``u_proc.snapshot[638]_reg``, a scan input) and setup of 17.1 ps at SS. The top must check its
+  earliest input arrivals against the hold figures under Ports and budgets, and drive ``scan_in`` no earlier
+  than its SDC says.
 - The ``rtl`` check rests 8 of 51,001 compare points (carry bits of the pass-2 lanes' carry-save outputs)
-  on 20,000 random cycles rather than a proof (run 021).
+  on 20,000 random cycles rather than a proof (run 022).
 - At most eight clusters are open at once, each of at most 255 cells. A ninth cluster is dropped and counted
   in ``NO_SLOT``.
 - A long run of clusters under 16 cells runs below two cells per cycle once the 16-deep queues fill,

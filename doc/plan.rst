@@ -643,7 +643,7 @@ not handle the ASAP7 flops. Scan is full. ``make scan`` stitches the placed data
 
 - The flops are ordered along one Hilbert curve over the core, which starts in the south-west next to the
   fabric registers, and the order is cut into eight chains of 2,064 to 2,065 flops (16,518 in all, run
-  021). A load takes 20.7 us at 100 MHz.
+  022). A load takes 20.7 us at 100 MHz.
 - The 207 ``hclk`` flops sit at the head of chain 0. A lockup latch on ``hclk``, open while it is low,
   follows the last of them, and ``clk`` flops make up the rest of the chain.
 - No chain ends on a synchronizer stage that feeds another stage (the first stage of ``csu_sync``, the

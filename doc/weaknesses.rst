@@ -14,17 +14,14 @@ Known weaknesses
   It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
 - The bench has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
-- The ``rtl`` check proves all but 8 of 51,001 compare points (run 021). Those 8 (carry bits of the pass-2 lanes'
+- The ``rtl`` check proves all but 8 of 51,001 compare points (run 022). Those 8 (carry bits of the pass-2 lanes'
   carry-save outputs) rest on 20,000 random cycles.
-- 3,277 hold buffers remain (run 021), against the target of 3,000. 1,788 of them sit on 605
-  SRAM inputs, about three of the kit's longest delay cell a pin for the fakeram's 50 ps hold. The trees
-  that took fewer took utilization below 52% (run 011).
-- Standard cells draw 25.191 mW at full load (run 021), against the target of 24.69 mW. The
-  clock tree, 6.81 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
+- Standard cells draw 25.300 mW at full load (run 022), against the target of 24.69 mW. The
+  clock tree, 6.85 mW of it, keeps the BUFx16f root buffer that the builder also takes for every branch
   above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO stage's LVT
   to RVT step for power ends 0.3 ps under its 20 ps setup floor (run 012) and is undone whole, so only the
   SLVT to LVT swaps stand. A revert limited to the paths under the floor was not tried.
-- Sign-off's hold at FF is 5.1 ps (run 021), at an output skid register's D pin. The ECO stage's hold
+- Sign-off's hold at FF is 5.1 ps (run 022), at a snapshot register's scan input. The ECO stage's hold
   target is 5 ps, so the block leaves little of the few ps that flat timing at the top can lose.
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
   which is fewer than it places (2,677). ``scripts/hold_buffers.tcl`` counts the instances.
@@ -36,8 +33,8 @@ Known weaknesses
   functional ones.
 - The Liberty models give each output one clock-to-output arc, so hold at the outputs reads optimistic in
   the fast model.
-- The cell stream must hold its value for 188.9 ps after the ``clk`` edge at the pin at FF (288.6 ps at
-  SS; run 021, ``make input-hold``), against a budget that assumes no arrival before the mean clock
+- The cell stream must hold its value for 194.1 ps after the ``clk`` edge at the pin at FF (296.4 ps at
+  SS; run 022, ``make input-hold``), against a budget that assumes no arrival before the mean clock
   arrival. The top must check its earliest arrivals against these figures (integration notes, Ports and
   budgets).
 - The bench cannot see when a cluster enters pass 1, so it accepts a switch of ``sat_veto`` at any single
@@ -57,13 +54,14 @@ Known weaknesses
   register file's access flops, which take it as a synchronous reset by design, and the configuration
   registers, whose data inputs it holds at a write that it cuts.
 - Pass 2's subcluster accumulators (count, energy and moments) have no reset and are cleared by a select
-  on a cluster's first beat, as pass 1's bins were before they took the core reset. They reach only the
-  record's data, which ``scripts/reset_xcheck.sh`` does not judge, so a four-state simulation of a netlist
-  could show unknown record data after reset that the check does not report.
-- The clock slew stage swaps flavours only. Run 021's one pin over 60 ps at TT, 60 um from its
-  BUFx12 on a mid-level net of the pass-1 snapshot gate, ends at 59.86 ps with the SLVT driver, so the
-  margin is 0.14 ps. A register hung on a mid-level tree net is the cause, and the tree stage does not
-  prevent it.
+  on a cluster's first beat. They reach only the record's data, which ``scripts/reset_xcheck.sh`` does not
+  judge, so a four-state simulation of a netlist could show unknown record data after reset that the check
+  does not report.
+- The tree stage does not keep every register clock pin within 60 ps at TT, the corner at which sign-off
+  reads that limit and which the flow's repairs do not load. In run 022 a level-4 buffer of the register
+  tree drove 24 flops 25 to 36 um away at 75 to 100 ps. The slew stage mends such pins after the ECO
+  stage, with a faster flavour or a new buffer, so it moves those flops' clock arrival after the last
+  timing repair, and only the final stage's report and sign-off time the result.
 - The ECO stage's detailed route can stop on a pin without an access point (DRT-1231) on a net that the
   ECO did not touch. The stage then lists the pin's cell and runs again, which costs a whole attempt (run
   021's first attempt stopped at ``u_store.g_pass[31].stored[4]_reg/SE``).

@@ -228,3 +228,13 @@ area without fill, taps or macros.
      - 103,967
      - 15,348
      - :doc:`021-release-1.6`
+   * - 022
+     - release 1.7: pass 1's bins reset, the slew stage's buffers, SIGNOFF PASS (29 passed, lock included)
+     - +17.1 / +720.1 (sign-off)
+     - 0
+     - +5.1
+     - 0
+     - 0 (router and deck)
+     - 103,789
+     - 15,323
+     - :doc:`022-release-1.7`

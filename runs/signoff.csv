@@ -15,19 +15,19 @@ csu,bench_partial_cells_per_cycle,0.499
 csu,bench_partial_end_ns,12594
 csu,bench_partial_start_ns,66
 csu,bench_ready_after_core_reset,21
-csu,cell_area_um2,15179.6
+csu,cell_area_um2,15154.1
 csu,core_area_um2,42942.2
 csu,die_area_um2,44789.8
 csu,excepted_endpoints,347
 csu,exceptions,11
-csu,hold_slack_ns,0.00509
+csu,hold_slack_ns,0.005071
 csu,max_delays_ns,1.5
 csu,period_ns,1
-csu,power_mw,48.7252
-csu,setup_slack_ns,0.020209
-csu,synth_cells,97286
+csu,power_mw,48.8379
+csu,setup_slack_ns,0.017065
+csu,synth_cells,97613
 csu,timed_endpoints,68624
-csu,wire_length_um,706572
+csu,wire_length_um,711268
 csu_1100,bench_cells_per_cycle,2
 csu_1100,bench_idle_end_ns,3850.2
 csu_1100,bench_idle_start_ns,210.3

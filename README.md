@@ -6,46 +6,51 @@ four single-port SRAM banks, walks every closed cluster twice, and sends one or 
 with exact energy moments for each cluster. It is a flat ASAP7 block, `csu_top`, at 1.0 GHz with five
 SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 
-![Routed layout of release 1.6](doc/layout.png)
+![Routed layout of release 1.7](doc/layout.png)
 
-The picture is release 1.6's routed final database (run 021): SRAMs along the north edge, the histogram
+The picture is release 1.7's routed final database (run 022): SRAMs along the north edge, the histogram
 buffer in the north-east corner, the cell stream on the west edge and the records on the east edge.
 
-**Status: release 1.6 (commit b425d6a) is signed off.** It is release 1.5's function with one fault of
-its register file mended (design review, row R8), laid out anew from synthesis in the frozen outline. A
-`make signoff` on a clean clone whose build folder started empty gave SIGNOFF PASS (28 passed), and every own check
-passes except `reset_xcheck` and the two recovery targets `full_load_power` and `hold_buffers`, which stay
-open and listed in `signoff/pending` (run 021). Release 1.5 (d6782d8), release 1.3 (77e5f72) and the speed
-grade `csu_1100` (ab0a0c1, not signed off) stand as recorded in runs 020, 015 and 019.
+**Status: release 1.7 (commit 17b282f) is signed off.** It is release 1.6's function with pass 1's bins
+reset (design review, row R9), laid out anew from synthesis in the frozen outline. An unattended `make
+signoff` in a clean clone beside the locked limits' source gave SIGNOFF PASS (29 passed, `lock`
+among them), and every own check passes, `reset_xcheck` on the final and on the synthesized netlist among
+them, except the recovery target `full_load_power`, which stays open and listed in `signoff/pending` (run
+022). The other recovery target, `hold_buffers`, is now met. The build folder started empty at 4809b68, where the run stopped in the clock
+slew stage; the same command at 17b282f reran that stage and the final stage, and every earlier stage kept
+its stamp, so its inputs had not changed. A run from an empty folder at 17b282f itself has not been made.
+Release 1.6 (b425d6a) fails `reset_xcheck` and is not signed off. Release 1.5 (d6782d8), release 1.3
+(77e5f72) and the speed grade `csu_1100` (ab0a0c1, not signed off) stand as recorded in runs 020, 015 and
+019.
 
 ## Targets
 
-The figures are those of run 021: `make final` and `make signoff SIGNOFF_ARGS=--record` on a clean clone
-whose build folder started empty, with the own checks run beside the sign-off command, and `make views`
-on a copy of its database. Release 1.5's figures are in run 020.
+The figures are those of run 022: `make signoff SIGNOFF_ARGS=--record` in a clean clone, with the own
+checks run beside the sign-off command, and `make views input-hold picture` on a copy of its database.
+Release 1.6's figures are in run 021.
 
-| Target | Specification | Release 1.6 (run 021) |
+| Target | Specification | Release 1.7 (run 022) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS (28 passed); own checks pass but `reset_xcheck`, `full_load_power` and `hold_buffers`, open |
-| Setup at SS, `clk` | no negative slack at 1,000 ps | +20.2 ps |
-| Hold at FF, both modes | no negative slack | +5.1 ps (`u_proc.u_pass2.result_ex[52]_reg` to an output skid register) |
-| Setup at SS, `hclk` | no negative slack | +599.5 ps |
+| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS (29 passed); own checks pass but `full_load_power`, open |
+| Setup at SS, `clk` | no negative slack at 1,000 ps | +17.1 ps (`u_proc.u_pass1.s3_e_ab[3]_reg` to a pass-1 bin) |
+| Hold at FF, both modes | no negative slack | +5.1 ps (`u_proc.u_pass1.profile[362]_reg` to a snapshot register's scan input) |
+| Setup at SS, `hclk` | no negative slack | +720.1 ps |
 | Throughput | 1.8 cells per cycle on the sustained workload; 8-cell clusters 1.0, 16-cell clusters 1.78 | 2.00; 1.083 and 1.958 |
 | Latency | 2n + 48 cycles | 36, 36, 43, 64 and 290 cycles for n = 1, 2, 8, 30 and 255 |
 | Reset and configuration | no handshake from the third edge of the core reset; `cell_ready` within 40 cycles of the core leaving reset; a write cut by `hresetn` never reaches the core | no handshake at the fourth edge; 21 cycles; no cut write taken at 30 positions each of `CTRL`, `THRESHOLD` and `MAP_SHIFT` |
-| Utilization | 53% ± 1 on the frozen outline | 52.4%, 15,348.2 um² of standard cells |
-| SLVT share | at most 32% | 3.1% |
-| Cells, synthesized | at most 104,000 | 97,286 (16,518 flops) |
+| Utilization | 53% ± 1 on the frozen outline | 52.4%, 15,322.7 um² of standard cells |
+| SLVT share | at most 32% | 2.4% |
+| Cells, synthesized | at most 104,000 | 97,613 (16,518 flops) |
 | Clock-gated flops | at least 90% | 98.8% |
-| IR drop | at most 2% per rail | 1.07% VDD, 1.17% VSS, at 48.7 mW with the SRAM estimates |
-| Idle and partial power | at most 15% and 45% of full load | 11.1% and 36.3% |
-| Full-load power, TT | 24.69 mW (own target) | **25.191 mW, open**: 6.814 clock tree and gates, 7.569 registers, 10.809 logic |
-| Hold buffers | 3,000 (own target) | **3,277, open**: 1,788 at SRAM inputs, 823 at register D pins, 666 at scan inputs |
+| IR drop | at most 2% per rail | 1.03% VDD, 1.08% VSS, at 48.8 mW with the SRAM estimates |
+| Idle and partial power | at most 15% and 45% of full load | 11.4% and 36.5% |
+| Full-load power, TT | 24.69 mW (own target) | **25.300 mW, open**: 6.854 clock tree and gates, 7.636 registers, 10.811 logic |
+| Hold buffers | 3,000 (own target) | 2,851: 1,532 at SRAM inputs, 647 at register D pins, 672 at scan inputs |
 | Operand isolation | no operand change on a lane without a cell | 0 changes over 9,522 and 9,552 empty cycles of lanes 0 and 1 |
-| Scan shift, reset | all chains shift, no unknown output after reset | 8 chains of 2,064 to 2,065 flops shift; **reset open**: `sub_valid` unknown from 507 ns in the four-state simulation of the final netlist |
+| Scan shift, reset | all chains shift, no unknown output after reset | 8 chains of 2,064 to 2,065 flops shift; `reset_xcheck` passes on the final and the synthesized netlist |
 | `hresetn` structure | no combinational path to a clock-gate enable or handshake flop | passes (246 enables, 20 handshake flops) |
-| DRC, LVS, routing, clocks | clean, clock slew 60 ps | pass; 0 router violations; worst register clock slew 59.86 ps at TT |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC for both modes | all read back, none failed (`make views`, run 021) |
+| DRC, LVS, routing, clocks | clean, clock slew 60 ps | pass; 0 router violations; worst register clock slew 51.40 ps at TT |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC for both modes | all read back, none failed (`make views`, run 022) |
 
 ## Layout of the repository
 
@@ -83,9 +88,9 @@ It runs two parts side by side:
   matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
   database and `scripts/check_floorplan.tcl`
 
-`.ci/run` installs what is missing and calls it. On a clean clone of d1c3244 with an empty HOME, with sign-off's checks at ten jobs and this release's ECO stage running beside it, it took 16 minutes 29 seconds (run 021). We aim at 20 minutes.
+`.ci/run` installs what is missing and calls it. On a clean clone of 17b282f with an empty HOME, with sign-off's checks at ten jobs and this release's sign-off and views running beside it, it took 19 minutes 8 seconds (run 022). We aim at 20 minutes.
 
-`make signoff` builds the final database (the flow's ECO stage, then `make slew`, which gives a register clock net over the 60 ps at TT a faster flavour of its driver) and signs it off, with every own check beside it. `make place`
+`make signoff` builds the final database (the flow's ECO stage, then `make slew`, which gives a register clock net over the 60 ps at TT a faster flavour of its driver, or a new buffer at the pins that the flavour cannot mend) and signs it off, with every own check beside it. `make place`
 builds the placed database, `make scan` stitches the chains, `make views` writes and reads back the
 hand-off views, `make picture` draws the picture above, `make input-hold` reports the inputs' hold
 requirement from the views, `make congestion` maps the global routes, and `make bumps` writes
