@@ -154,6 +154,7 @@ module csu_tb;
   longint     fill_predicted = -1;
   longint     fill_observed = -1;
   int         fill_mismatches = 0;
+  bit         fill_bound = 0;                  // term A as a bound only, cell_ready may fall earlier
 
   // records sent, sampled at every hclk edge, newest last
   localparam int STATUS_LAG = 44;              // 40 hclk cycles of lag, plus the sampling
@@ -347,7 +348,7 @@ module csu_tb;
       fill_predicted = edge_number;
     if (!ready && fill_observed < 0)
       fill_observed = edge_number;
-    if (ready != expected) begin
+    if (ready && !expected || !ready && expected && !fill_bound) begin
       fill_mismatches++;
       if (fill_mismatches <= 4)
         bench_fail($sformatf("cell_ready %0d at edge %0d, buffer term gives %0d: F %0d before edge %0d, U %0d, n %0d",
@@ -2176,6 +2177,23 @@ module csu_tb;
     end
   endfunction
 
+  // Every cell but the last, two beats of each cluster in turn, except one beat in the first round for the
+  // clusters at even places. Those clusters then hold an odd block count between rounds, the odd block in the
+  // pair of their start bank.
+  function automatic void queue_pairs_staggered(source_cluster group[8]);
+    for (int round = 0; round < 64; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int beat = 0; beat < (round == 0 && k % 2 == 0 ? 1 : 2) && group[k].cells.size() > 2; beat++) begin
+          bit [49:0] lane0;
+          bit [49:0] lane1;
+          lane0 = group[k].cells.pop_front();
+          lane1 = group[k].cells.pop_front();
+          push_beat(lane0, lane1);
+        end
+      end
+    end
+  endfunction
+
   task automatic wait_sent(int limit, string where);
     while (beat_queue.size() > 0 || holding) begin
       @(negedge clk);
@@ -2260,6 +2278,61 @@ module csu_tb;
       push_beat(fill[k].cells.pop_front(), fill[k + 1].cells.pop_front());
     drain("full buffer");
     check_counters("full buffer");
+
+    // one bank pair short
+    // Clusters of one and two blocks alternate behind the stalled sorter. Start banks alternate in parity, so
+    // every one-block cluster lies in the same bank pair, and the fill below empties that pair while the other
+    // still has free blocks. Of 28 clusters the first six reach the record queues and 22 keep their blocks,
+    // the most for which the list is known to go quiet.
+    sorter_mode = 2;
+    held = 28;
+    for (int i = 0; i < held; i++) begin
+      if (i % 2 == 0)
+        push_beat(cell_of(120 + i, 1, 1));
+      else
+        queue_lone(make_cluster(120 + i, $urandom_range(4, 3)));
+      push_idle(15);
+    end
+    wait_sent(1000, "clusters of one and two blocks");
+    wait_cycles(64 * held + 4 * held);
+
+    // free count at a quiet edge
+    repeat (STATUS_LAG + 8) @(posedge hclk);
+    ahb_read(ADDR_STATUS, status);
+    fill_free = status[26:16];
+    if (fill_free < 1024 - model_blocks() || status[3:0] != 0)
+      bench_fail($sformatf("STATUS %08h behind %0d closed clusters of %0d blocks, expected at least %0d free blocks",
+                           status, held, model_blocks(), 1024 - model_blocks()));
+    fill_start = -1;
+    fill_used.delete();
+    fill_lanes.delete();
+    fill_predicted = -1;
+    fill_observed = -1;
+    fill_bound = 1;
+    fill_watch = 1;
+    wait_cycles(2);
+
+    // The fill ends once cell_ready has stayed low, because term C can stop it before term A does.
+    for (int k = 0; k < 8; k++)
+      fill[k] = make_cluster(200 + k, 255);
+    queue_pairs_staggered(fill);
+    for (int i = 0; i < 3000 && ready_low_run < 200; i++)
+      @(negedge clk);
+    check_free("one pair short", fill_free - int'(fill_used[fill_used.size() - 1]));
+    wait_cycles(100);
+    fill_watch = 0;
+    fill_bound = 0;
+    $display("one pair short: F %0d before edge %0d, cell_ready fell at edge %0d, term A at %0d, %0d blocks stored",
+             fill_free, fill_start, fill_observed, fill_predicted, fill_used[fill_used.size() - 1]);
+    if (fill_observed < 0)
+      bench_fail("no fall of cell_ready with one bank pair short");
+
+    // release and close
+    sorter_mode = 0;
+    for (int k = 0; k < 8; k += 2)
+      push_beat(fill[k].cells.pop_front(), fill[k + 1].cells.pop_front());
+    drain("one pair short");
+    check_counters("one pair short");
   endtask
 
   // MAIN
