@@ -12,6 +12,12 @@ Known weaknesses
   case rests on the cell store's assertion that no queue overflows. The exact fall of ``cell_ready`` in the
   ``full_buffer`` run rests on the specification's statement that the banks stay balanced in that setting.
   It held for the run's 24 seeds that were tried, and the bank term is otherwise given only as a bound.
+- The last phase of the ``full_buffer`` run, in which one bank pair runs out of free blocks first, rests on
+  counts that the ports do not show. That 6 of its 28 held clusters reach the record queues and 22 keep their
+  blocks, and that 12 blocks find neither their own bank nor its partner ready, was counted only in a copy of
+  the free pool that reports those cases. A change to the record queues or the first pass's limits could
+  leave the phase with fewer such blocks, and no check would say so. Its ``STATUS`` check has a lower bound
+  only.
 - The bench has twelve runs, the most that sign-off allows, so a further case must extend a run.
 - The SRAM timing and power come from typical-only views, so paths into them and their power are estimates.
 - The ``rtl`` check proves all but 8 of 51,001 compare points (run 022). Those 8 (carry bits of the pass-2 lanes'

@@ -116,3 +116,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco1_veto_stuck1.patch"
 fails = "bench"
+
+# MUTANT OF THE BANK CHOICE
+# The free pool gives a block to its preferred bank's pair partner only when the partner has an address
+# ready and queue room. The full_buffer run's uneven fill must catch the inverted test at the ports.
+[[fault]]
+patch = "tests/faults/pool_partner_inverted.patch"
+fails = "bench:run/test=full_buffer"

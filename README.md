@@ -63,7 +63,7 @@ Release 1.6's figures are in run 021.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `tests/` | mutants of the saturation veto (`faults/`), and the own checks' benches and cases (`cases/`) |
+| `tests/` | mutants of the saturation veto and of the free pool's bank choice (`faults/`), and the own checks' benches and cases (`cases/`) |
 | `eco/`, `grade/` | ECO 1 and the speed grade `csu_1100`, outside the build (see below) |
 | `doc/` | plan, interface specification, integration notes, design review, own checks, known weaknesses |
 | `runs/` | run table and records |
