@@ -117,9 +117,14 @@ fails = "bench"
 patch = "tests/faults/eco1_veto_stuck1.patch"
 fails = "bench"
 
-# MUTANT OF THE BANK CHOICE
+# MUTANTS OF THE BANK CHOICE
 # The free pool gives a block to its preferred bank's pair partner only when the partner has an address
-# ready and queue room. The full_buffer run's uneven fill must catch the inverted test at the ports.
+# ready and queue room. The full_buffer run's uneven fill must catch the inverted test. The pool's own
+# assertions stop the first copy, so the second has them removed and must fail on the records.
 [[fault]]
 patch = "tests/faults/pool_partner_inverted.patch"
+fails = "bench:run/test=full_buffer"
+
+[[fault]]
+patch = "tests/faults/pool_partner_inverted_ports.patch"
 fails = "bench:run/test=full_buffer"
