@@ -27,8 +27,9 @@ are named by the stage they reach. A row stays open until its test or run has pa
      - high
      - When both banks of the preferred pair are full the allocator takes any free block. A walk treats a
        pointer into the other pair as a possible clash.
-     - backpressure run, cell store assertion that every accepted cell is placed
-     - passes (bench)
+     - full_buffer run, last phase (one bank pair short of free blocks), and the cell store assertion that
+       every accepted cell is placed
+     - passes (bench, run 023)
    * - 2
      - Eight clusters are open. Lane 0 carries the last cell of one and lane 1 the first cell of a new one.
        The closing cluster kept its slot until its odd cell was written, so the new cluster found no slot

@@ -238,3 +238,13 @@ area without fill, taps or macros.
      - 103,789
      - 15,323
      - :doc:`022-release-1.7`
+   * - 023
+     - release 1.7 from an empty build folder, the bench's bank-pair phase, SIGNOFF PASS (29 passed)
+     - +17.1 / +720.1 (sign-off)
+     - 0
+     - +5.1
+     - 0
+     - 0 (router and deck)
+     - 103,789
+     - 15,323
+     - :doc:`023-bank-pair-bench`

@@ -12,22 +12,22 @@ The picture is release 1.7's routed final database (run 022): SRAMs along the no
 buffer in the north-east corner, the cell stream on the west edge and the records on the east edge.
 
 **Status: release 1.7 (commit 17b282f) is signed off.** It is release 1.6's function with pass 1's bins
-reset (design review, row R9), laid out anew from synthesis in the frozen outline. An unattended `make
-signoff` in a clean clone beside the locked limits' source gave SIGNOFF PASS (29 passed, `lock`
-among them), and every own check passes, `reset_xcheck` on the final and on the synthesized netlist among
-them, except the recovery target `full_load_power`, which stays open and listed in `signoff/pending` (run
-022). The other recovery target, `hold_buffers`, is now met. The build folder started empty at 4809b68, where the run stopped in the clock
-slew stage; the same command at 17b282f reran that stage and the final stage, and every earlier stage kept
-its stamp, so its inputs had not changed. A run from an empty folder at 17b282f itself has not been made.
-Release 1.6 (b425d6a) fails `reset_xcheck` and is not signed off. Release 1.5 (d6782d8), release 1.3
-(77e5f72) and the speed grade `csu_1100` (ab0a0c1, not signed off) stand as recorded in runs 020, 015 and
-019.
+reset (design review, row R9), laid out anew from synthesis in the frozen outline. In run 023 a clean
+clone beside the locked limits' source built the final database from an empty build folder with `make
+final` at 2ea28a0, whose RTL and flow are release 1.7's, and `make signoff` at d78b612 in the same folder
+rebuilt no stage and gave SIGNOFF PASS (29 passed, `lock` among them) with the present bench and faults.
+Every own check passes, `reset_xcheck` on the final and on the synthesized netlist among them, except the
+recovery target `full_load_power`, which stays open and listed in `signoff/pending`. The figures equal
+those of run 022, the first layout of release 1.7. Release 1.6 (b425d6a) fails `reset_xcheck` and is not
+signed off. Release 1.5 (d6782d8), release 1.3 (77e5f72) and the speed grade `csu_1100` (ab0a0c1, not
+signed off) stand as recorded in runs 020, 015 and 019.
 
 ## Targets
 
 The figures are those of run 022: `make signoff SIGNOFF_ARGS=--record` in a clean clone, with the own
 checks run beside the sign-off command, and `make views input-hold picture` on a copy of its database.
-Release 1.6's figures are in run 021.
+Run 023 rebuilt the database from an empty folder and gave the same figures. Release 1.6's figures are in
+run 021.
 
 | Target | Specification | Release 1.7 (run 022) |
 |---|---|---|
