@@ -88,6 +88,9 @@ draw is the known one. ``make views input-hold picture NUM_THREADS=8`` in the sa
 every read-back item of the views passed, the inputs' hold requirements were run 022's, and the picture
 came out pixel for pixel as ``doc/layout.png``.
 
+``.ci/run`` with an empty HOME passed on a clean clone of 9e49464 in 9 minutes 10 seconds, with nothing
+running beside it.
+
 What failed or went unchecked
 -----------------------------
 

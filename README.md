@@ -88,7 +88,7 @@ It runs two parts side by side:
   matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
   database and `scripts/check_floorplan.tcl`
 
-`.ci/run` installs what is missing and calls it. On a clean clone of 17b282f with an empty HOME, with sign-off's checks at ten jobs and this release's sign-off and views running beside it, it took 19 minutes 8 seconds (run 022). We aim at 20 minutes.
+`.ci/run` installs what is missing and calls it. On a clean clone of 9e49464 with an empty HOME and nothing running beside it, it took 9 minutes 10 seconds (run 023). With this release's sign-off and views beside it, it took 19 minutes 8 seconds at 17b282f (run 022). We aim at 20 minutes.
 
 `make signoff` builds the final database (the flow's ECO stage, then `make slew`, which gives a register clock net over the 60 ps at TT a faster flavour of its driver, or a new buffer at the pins that the flavour cannot mend) and signs it off, with every own check beside it. `make place`
 builds the placed database, `make scan` stitches the chains, `make views` writes and reads back the
