@@ -465,3 +465,30 @@ and its check fails on release 1.6's synthesized netlist and passes on the new o
      - The bins take the core reset, and their clock gate opens for it.
      - ``scripts/reset_xcheck.sh`` on the synthesized and on the final netlist (``make signoff`` runs both)
      - passes (run 022, both netlists)
+
+Faults found in release 1.7
+---------------------------
+
+One fault was found in release 1.7's RTL after its sign-off. The design now carries the fix below, and the
+bench's test of it fails on release 1.7's RTL and passes on the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R10
+     - An ``hresetn`` pulse that spans a single ``hclk`` edge gives the registers their reset load at the
+       edge that ends the data phase of the first access after the release. A read in that access showed
+       each configuration register's old value and the status registers' values from before the reset.
+     - medium
+     - A read whose data phase ends at an edge with the synchronized reset low shows the reset values, and
+       the status registers read 0. The registers, the gate enables and the handshakes are unchanged.
+     - fabric_reset run (one-edge pulses, each configuration register and status register read in the
+       first ``hclk`` cycle after the release)
+     - passes (bench)

@@ -295,7 +295,9 @@ The rule for ``hresetn`` at the pin is the interface specification's (Resets). B
 come at any point of an ``hclk`` cycle, it passes the two-flop synchronizer ``u_hreset_sync`` before it
 reaches any clock-gate enable or flop of either handshake. A raw ``hresetn`` at a gate enable could give a
 runt clock to a partly loaded register. The register file's own flops take the pin as a synchronous reset,
-so that the first access after the release is served. A write whose data phase ends at an edge with ``hresetn`` low leaves its
+so that the first access after the release is served. After a pulse that spans a single ``hclk`` edge, the
+registers' only reset load comes at the edge that ends that access's data phase, so a read whose data phase
+ends with the synchronized reset low returns the reset values, and 0 from the status registers. A write whose data phase ends at an edge with ``hresetn`` low leaves its
 register as it was until the reset load, so the pin also enters the registers' data inputs, never their gate
 enables. ``hresetn`` reaches the ``clk`` domain only through
 the configuration handshake.

@@ -54,6 +54,8 @@ Known weaknesses
   clusters has room, so an abandoned cluster costs the stream up to two transfers.
 - An ``hresetn`` pulse that spans a single ``hclk`` edge can be missed by the synchronizer, which then keeps
   the configuration, while the register file's access flops do see it and drop the access in flight.
+- The bench's one-edge ``hresetn`` pulses come at a single phase of the configuration round, and the
+  ``STATUS`` value that the pulse must clear is nonzero through the free-block count alone.
 - ``scripts/operand_isolation.sh`` takes the edge at which pass 2 takes a beat from pass 2's own read pointer.
   A take on a wrong edge that agreed with the clock gates would go unseen.
 - ``scripts/hresetn_paths.sh`` allows ``hresetn`` into every flop outside the handshakes, among them the

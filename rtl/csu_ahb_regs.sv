@@ -62,7 +62,8 @@ module csu_ahb_regs
   assign access = hsel && hready && htrans[1];
   assign mapped = haddr[11:6] == 6'd0;
 
-  // The access flops take hresetn as it is, so the first access after its release is served.
+  // The access flops take hresetn as it is, so the first access after its release is served. That access
+  // meets the last reset load of the registers (see READ DATA).
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       read_pending  <= 1'b0;
@@ -210,16 +211,23 @@ module csu_ahb_regs
 
   // READ DATA
   // The read is taken from the data phase, so a read right after a write sees the written value.
+  // A data phase that ends at an edge with the synchronized reset low ends at a reset load, so the read shows
+  // the reset values and the status registers read 0. For the first access after a one-edge hresetn pulse
+  // that edge is the only reset load; after a longer pulse the registers already hold the reset values.
+  cfg_t read_cfg;
+
+  assign read_cfg = fabric_rst_n ? cfg : reset_value;
+
   always_comb begin
     read_data = '0;
     case (index)
       REG_ID:         read_data = ID;
-      REG_CTRL:       read_data[1:0] = {sat_veto, enable};
-      REG_THRESHOLD:  read_data[15:0] = threshold;
-      REG_VALLEY:     read_data[1:0] = valley;
-      REG_MAP_SHIFT:  read_data[2:0] = map_shift;
-      REG_IDLE_LIMIT: read_data[15:0] = idle_limit;
-      REG_LAT_MIN:    read_data[7:0] = lat_min;
+      REG_CTRL:       read_data[1:0] = {read_cfg.sat_veto, read_cfg.enable};
+      REG_THRESHOLD:  read_data[15:0] = read_cfg.threshold;
+      REG_VALLEY:     read_data[1:0] = read_cfg.valley;
+      REG_MAP_SHIFT:  read_data[2:0] = read_cfg.map_shift;
+      REG_IDLE_LIMIT: read_data[15:0] = read_cfg.idle_limit;
+      REG_LAT_MIN:    read_data[7:0] = read_cfg.lat_min;
       REG_STATUS: begin
         read_data[3:0]   = status.open_slots;
         read_data[26:16] = status.free_blocks;
@@ -234,7 +242,9 @@ module csu_ahb_regs
     endcase
   end
 
-  // The status registers read 0 until the first status transfer, which comes only after the core reset.
-  assign hrdata = read_pending && (status_loaded || index < REG_STATUS || index == REG_PARAM) ? read_data : 32'd0;
+  // The status registers read 0 until the first status transfer, which comes only after the core reset, and
+  // in a data phase that ends at a reset load of the status handshake.
+  assign hrdata = read_pending && ((status_loaded && fabric_rst_n) || index < REG_STATUS || index == REG_PARAM) ?
+                  read_data : 32'd0;
 
 endmodule

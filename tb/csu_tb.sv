@@ -1264,6 +1264,9 @@ module csu_tb;
     // writes cut by hresetn
     cut_ctrl_at_rest();
     cut_settings_in_traffic();
+
+    // reads right after a one-edge hresetn pulse
+    one_edge_resets();
   endtask
 
   // A write whose data phase ends at the first edge with hresetn low. The master's data register clears with
@@ -1380,6 +1383,97 @@ module csu_tb;
     end
     if (unplanned > 0)
       bench_fail($sformatf("%0d hidden splits without the planned kinds", unplanned));
+  endtask
+
+  // hresetn is low at one hclk edge only, so the registers' one reset load comes at the end of the data phase
+  // of the read in the first hclk cycle after the release.
+  task automatic read_after_short_reset(logic [11:0] address, output logic [31:0] data);
+    @(negedge hclk);
+    hresetn = 0;
+    @(negedge hclk);
+    hresetn = 1;
+    note_reset_values();
+    ahb_address(address, 0);
+    @(negedge hclk);
+    ahb_idle();
+    data = hrdata;
+    ahb_check_response("read after a one-edge hresetn pulse");
+  endtask
+
+  // One pulse per register, under traffic. Before each pulse every setting is written away from its reset
+  // value, or the status register is seen nonzero.
+  task automatic one_edge_resets();
+    logic [11:0] settings[6];
+    string       setting_names[6];
+    int          away[6];
+    int          reset_values[6];
+    logic [11:0] counters[6];
+    string       counter_names[6];
+    int          sizes[$];
+    int          reset_settings[$];
+    int          matched_before;
+    int          under_reset;
+    logic [31:0] data;
+    settings = '{ADDR_CTRL, ADDR_THRESHOLD, ADDR_VALLEY, ADDR_MAP_SHIFT, ADDR_IDLE_LIMIT, ADDR_LAT_MIN};
+    setting_names = '{"CTRL", "THRESHOLD", "VALLEY", "MAP_SHIFT", "IDLE_LIMIT", "LAT_MIN"};
+    away = '{3, 'h100, 3, 2, 'h2000, 4};
+    reset_values = '{1, 'h400, 1, 3, 'h1000, 2};
+    counters = '{ADDR_STATUS, ADDR_DROPPED, ADDR_NO_SLOT, ADDR_TRUNCATED, ADDR_CLUSTERS, ADDR_RECORDS};
+    counter_names = '{"STATUS", "DROPPED", "NO_SLOT", "TRUNCATED", "CLUSTERS", "RECORDS"};
+
+    // A ninth first cell and a first cell on an open tag move the counters that clean traffic leaves at 0.
+    for (int t = 10; t < 18; t++)
+      push_beat(cell_of(t, 1), cell_of(t));
+    push_beat(cell_of(18, 1), cell_of(10, 1));
+    for (int t = 10; t < 18; t++)
+      push_beat(cell_of(t, 0, 1));
+    drain("ninth cluster before the one-edge pulses");
+
+    sizes.delete();
+    uniform_sizes(sizes, 6000, 8, 60);
+    mix_saturated(sizes, 3);
+    queue_clusters(sizes, 8);
+    matched_before = model.matched_setting.size();
+
+    // settings
+    foreach (settings[k]) begin
+      foreach (settings[i])
+        write_register(settings[i], away[i]);
+      wait_cycles(SETTLE_CYCLES + 16);
+      read_after_short_reset(settings[k], data);
+      reset_settings.push_back(model.history.size() - 1);
+      if (data !== reset_values[k])
+        bench_fail($sformatf("%s reads %08h in the first hclk cycle after a one-edge hresetn pulse, expected %08h",
+                             setting_names[k], data, reset_values[k]));
+      wait_cycles(200);
+    end
+
+    // status registers, each after a status transfer
+    foreach (counters[k]) begin
+      repeat (STATUS_LAG + 8) @(posedge hclk);
+      ahb_read(counters[k], data);
+      if (data == 0)
+        bench_fail($sformatf("%s reads 0 before the one-edge hresetn pulse, expected a nonzero value",
+                             counter_names[k]));
+      read_after_short_reset(counters[k], data);
+      if (data !== 0)
+        bench_fail($sformatf("%s reads %08h in the first hclk cycle after a one-edge hresetn pulse, expected 00000000",
+                             counter_names[k], data));
+    end
+    drain("one-edge hresetn pulses");
+
+    // A cluster that closes 40 cycles or more after a pulse must match the reset values or a later setting.
+    under_reset = 0;
+    for (int i = matched_before; i < model.matched_setting.size(); i++)
+      foreach (reset_settings[j])
+        if (model.matched_setting[i] == reset_settings[j])
+          under_reset++;
+    $display("one-edge hresetn: 12 registers read in the first hclk cycle after, %0d clusters under the reset values",
+             under_reset);
+    if (under_reset < 4)
+      bench_fail($sformatf("only %0d clusters checked under the reset values after one-edge hresetn pulses",
+                           under_reset));
+    check_counters("one-edge hresetn");
   endtask
 
   // A delay of 0 puts the address phase in the first hclk cycle with hresetn high.
