@@ -116,7 +116,8 @@ if {[dict size $groups]} {
       -location [list $x $y] -buffer_name clkslew_buf_$index -net_name clkslew_net_$index
     puts $output [format "buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
     puts [format "SLEW: buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
-    lappend touched $net
+    # odb keeps the escaped name of a net with brackets, so the net is kept as an object.
+    lappend touched [sta::sta_to_db_net [get_nets $net]]
     incr index
   }
 
@@ -146,7 +147,7 @@ if {[dict size $groups]} {
   }
 
   foreach net $touched {
-    set wire [[$block findNet $net] getWire]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
