@@ -70,7 +70,10 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # BUFFERS
 # The pins that the swaps left, by net. Each net's slow pins move to a new buffer of the driver's
-# type at their centre, which the legalizer places with every other cell locked.
+# type at their centre, which the legalizer places with every other cell locked. Where the driver is
+# a buffer, the new one is its twin on the same input net, so the pins keep the tree's depth. A
+# buffer in series would add its delay to their arrival, and on the record port registers that broke
+# sign-off's 50 ps limit on port register skew (run 024's working layout).
 set groups [dict create]
 foreach entry [slow_clock_pins $limit] {
   lassign $entry pin slew
@@ -111,13 +114,36 @@ if {[dict size $groups]} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {$x / [llength $pins] / $units}]
     set y [expr {$y / [llength $pins] / $units}]
-    # The resizer appends a number to the names given.
-    insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets $net] -load_pins $pins \
-      -location [list $x $y] -buffer_name clkslew_buf_$index -net_name clkslew_net_$index
-    puts $output [format "buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
-    puts [format "SLEW: buffer %d %s at (%.2f, %.2f) um for %d pins of %s" $index $master $x $y [llength $pins] $net]
-    # odb keeps the escaped name of a net with brackets, so the net is kept as an object.
-    lappend touched [sta::sta_to_db_net [get_nets $net]]
+    # odb keeps the escaped name of a net with brackets, so the nets are kept as objects.
+    set leaf_net [sta::sta_to_db_net [get_nets $net]]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[string match BUF* $master] && [llength $inputs] == 1} {
+      set input_term [sta::sta_to_db_pin $inputs]
+      set parent_net [$input_term getNet]
+      set twin [odb::dbInst_create $block [$driver_inst getMaster] clkslew_buf_$index]
+      set twin_net [odb::dbNet_create $block clkslew_net_$index]
+      $twin_net setSigType CLOCK
+      [$twin findITerm [[$input_term getMTerm] getName]] connect $parent_net
+      [$twin findITerm [[[sta::sta_to_db_pin $driver] getMTerm] getName]] connect $twin_net
+      foreach pin $pins {
+        set load [sta::sta_to_db_pin $pin]
+        $load disconnect
+        $load connect $twin_net
+      }
+      $twin setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $twin setPlacementStatus PLACED
+      set kind "twin of [get_full_name [get_cells -of_objects $driver]]"
+      lappend touched $leaf_net $parent_net $twin_net
+    } else {
+      # The resizer appends a number to the names given.
+      insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets $net] -load_pins $pins \
+        -location [list $x $y] -buffer_name clkslew_buf_$index -net_name clkslew_net_$index
+      set kind "in series"
+      lappend touched $leaf_net
+    }
+    puts $output [format "buffer %d %s at (%.2f, %.2f) um for %d pins of %s, %s" $index $master $x $y [llength $pins] $net $kind]
+    puts [format "SLEW: buffer %d %s at (%.2f, %.2f) um for %d pins of %s, %s" $index $master $x $y [llength $pins] $net $kind]
     incr index
   }
 
