@@ -175,8 +175,24 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs
 
 route: $(BUILD_DIR)/5_route.odb
 
+# CLOCK SLEW AT TT
+# The specification's 60 ps at every register clock pin, at the corner that sign-off reads it. The
+# stage comes before the ECO stage, so that the ECO's timing repair sees the clock arrivals that it leaves.
+CLOCK_SLEW_LIMIT = 60.0
+TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
+
+$(STAMPS)/slew.inputs: $(BUILD_DIR)/5_route.odb flow/clock_slew.tcl flow/extract.tcl $(BACK_END_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(ROUTE_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
+
+$(BUILD_DIR)/5_slew.odb: $(STAMPS)/slew.inputs
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
+	$(finish)
+
+slew: $(BUILD_DIR)/5_slew.odb
+
 # TIMING ECO
-$(STAMPS)/eco.inputs: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
+$(STAMPS)/eco.inputs: $(BUILD_DIR)/5_slew.odb flow/eco.tcl flow/report_routed.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_eco.odb,$(ROUTE_STAMP))
 
 # An attempt whose router stops on a pin without an access point lists that pin's cell, and the
@@ -198,25 +214,10 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.inputs
 
 eco: $(BUILD_DIR)/5_eco.odb
 
-# CLOCK SLEW AT TT
-# The specification's 60 ps at every register clock pin, at the corner that sign-off reads it
-CLOCK_SLEW_LIMIT = 60.0
-TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
-
-$(STAMPS)/slew.inputs: $(BUILD_DIR)/5_eco.odb flow/clock_slew.tcl flow/extract.tcl $(BACK_END_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(ROUTE_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
-
-$(BUILD_DIR)/5_slew.odb: $(STAMPS)/slew.inputs
-	@mkdir -p $(LOGS) $(REPORTS)
-	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
-	$(finish)
-
-slew: $(BUILD_DIR)/5_slew.odb
-
 # FINAL DATABASE AND GDS
 # The generated .lyt names its LEFs relative to the DEF's folder, so KLayout streams from there.
 # The fakerams have no layout and stay empty in the GDS.
-FINAL_INPUT = $(BUILD_DIR)/5_slew.odb
+FINAL_INPUT = $(BUILD_DIR)/5_eco.odb
 PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

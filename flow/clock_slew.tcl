@@ -1,8 +1,8 @@
 # Sign-off checks the slew at every register clock pin at TT, a corner that the flow's repairs do not
 # load. A net with a pin over the limit first gets a faster flavour of its driver, which keeps the
 # footprint and the pins, so no wire changes. Where the driver has no faster flavour left, the pins
-# over the limit get a buffer of the driver's type at their centre, and the two nets are routed
-# again.
+# over the limit get a buffer of the driver's type at their centre, and the nets are routed again.
+# The stage works on the routed database, ahead of the ECO stage's timing repair.
 set start [clock seconds]
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -19,11 +19,11 @@ foreach lib [concat $::env(TYPICAL_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 }
 
 # DESIGN
-read_db $build/5_eco.odb
+read_db $build/5_route.odb
 source [file join [file dirname [info script]] extract.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_spef $build/5_eco_after.spef
+extract $build/5_route.spef
 set block [ord::get_db_block]
 set limit $::env(CLOCK_SLEW_LIMIT)
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] report_routed.tcl]
 
 set start [clock seconds]
-load_design $build/5_route.odb
+load_design $build/5_slew.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set block [ord::get_db_block]
