@@ -184,9 +184,19 @@ TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
 $(STAMPS)/slew.inputs: $(BUILD_DIR)/5_route.odb flow/clock_slew.tcl flow/extract.tcl $(BACK_END_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_slew.odb,$(ROUTE_STAMP) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(TYPICAL_LIB_FILES))
 
+# Its detailed route retries a pin without an access point as the ECO stage does (see below).
+SLEW_REROUTE = $(BUILD_DIR)/5_slew_reroute.txt
+
 $(BUILD_DIR)/5_slew.odb: $(STAMPS)/slew.inputs
 	@mkdir -p $(LOGS) $(REPORTS)
-	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log
+	@cmp -s $< $(SLEW_REROUTE).inputs || { rm -f $(SLEW_REROUTE); cp $< $(SLEW_REROUTE).inputs; }
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  listed=$$(cat $(SLEW_REROUTE) 2> /dev/null | wc -l); \
+	  SLEW_REROUTE=$(SLEW_REROUTE) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ROUTE_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(LOGS)/5_slew.log && break; \
+	  [ $$attempt -lt $(ECO_ATTEMPTS) ] && [ $$(cat $(SLEW_REROUTE) 2> /dev/null | wc -l) -gt $$listed ] || exit 1; \
+	  cp $(LOGS)/5_slew.log $(LOGS)/5_slew_attempt$$attempt.log; \
+	done
 	$(finish)
 
 slew: $(BUILD_DIR)/5_slew.odb

@@ -172,6 +172,28 @@ if {[dict size $groups]} {
     }
   }
 
+  # A cell in the reroute list stopped an earlier attempt's router with DRT-1231 (a pin without an
+  # access point), as in the ECO stage. Its nets are routed again too.
+  if {[file exists $::env(SLEW_REROUTE)]} {
+    set source [open $::env(SLEW_REROUTE)]
+    foreach name [split [string trim [read $source]] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      set cell [$block findInst $name]
+      if {$cell eq "NULL"} {
+        utl::error FLW 79 "no cell $name for the reroute list"
+      }
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched $net
+        }
+      }
+    }
+    close $source
+  }
+
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -183,7 +205,16 @@ if {[dict size $groups]} {
   set_thread_count $::env(ROUTE_THREADS)
   set drt_log ""
   if {[catch {tee -variable drt_log [list detailed_route -output_drc $reports/5_slew_drc.rpt -verbose 1]} message]} {
-    utl::error FLW 75 "detailed route stopped: $message"
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $drt_log]
+    if {![llength $pins]} {
+      utl::error FLW 75 "detailed route stopped: $message"
+    }
+    set list [open $::env(SLEW_REROUTE) a]
+    foreach {line pin} $pins {
+      puts $list [regsub {/[^/]+$} $pin {}]
+    }
+    close $list
+    utl::error FLW 80 "detailed route stopped at [join [dict values $pins] {, }], whose cells join the reroute list"
   }
   set_thread_count $::env(NUM_THREADS)
   set counts [regexp -all -inline {Number of violations = [0-9]+} $drt_log]
