@@ -27,6 +27,11 @@ Known weaknesses
   above the sink clusters, because the BUFx8 root took utilization to 51.7% (run 011). The ECO stage's LVT
   to RVT step for power ends 0.3 ps under its 20 ps setup floor (run 012) and is undone whole, so only the
   SLVT to LVT swaps stand. A revert limited to the paths under the floor was not tried.
+- The ECO stage's power recovery undoes a whole step when the worst setup slack ends below its floor, the
+  lower of 20 ps and the slack that the stage started from. Its revert takes the swapped cells on the
+  failing paths only, so it cannot mend a loss that comes from a swapped load beside the path. On run
+  024's working layouts both steps ended less than 0.1 ps under a 9.2 ps start and were undone, which left
+  14.9% of the cells SLVT, and full load came to 25.654 mW.
 - Sign-off's hold at FF is 5.1 ps (run 022), at a snapshot register's scan input. The ECO stage's hold
   target is 5 ps, so the block leaves little of the few ps that flat timing at the top can lose.
 - The tree stage's closing line counts the hold buffers by the resizer's own report (674 in run 012),
@@ -67,9 +72,12 @@ Known weaknesses
   does not report.
 - The tree stage does not keep every register clock pin within 60 ps at TT, the corner at which sign-off
   reads that limit and which the flow's repairs do not load. In run 022 a level-4 buffer of the register
-  tree drove 24 flops 25 to 36 um away at 75 to 100 ps. The slew stage mends such pins after the ECO
-  stage, with a faster flavour or a new buffer, so it moves those flops' clock arrival after the last
-  timing repair, and only the final stage's report and sign-off time the result.
-- The ECO stage's detailed route can stop on a pin without an access point (DRT-1231) on a net that the
-  ECO did not touch. The stage then lists the pin's cell and runs again, which costs a whole attempt (run
-  021's first attempt stopped at ``u_store.g_pass[31].stored[4]_reg/SE``).
+  tree drove 24 flops 25 to 36 um away at 75 to 100 ps, and in run 024 six record port registers 47 to 63
+  um away at 69 to 73 ps. The slew stage mends such pins on the routed database, ahead of the ECO stage,
+  with a faster flavour or a twin of the driving buffer placed at the pins. The twin keeps the tree's
+  depth but not its balance, so the ECO stage's repair must absorb the skew that it leaves, and no stage
+  checks the slew at TT after the ECO.
+- The detailed route of the slew and ECO stages can stop on a pin without an access point (DRT-1231) on
+  a net that the stage did not touch. The stage then lists the pin's cell and runs again, which costs a
+  whole attempt (run 021's first ECO attempt stopped at ``u_store.g_pass[31].stored[4]_reg/SE``, and run
+  024's first slew attempt at ``u_store.g_pass[9].stored[48]_reg/SE``).

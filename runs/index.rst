@@ -248,3 +248,13 @@ area without fill, taps or macros.
      - 103,789
      - 15,323
      - :doc:`023-bank-pair-bench`
+   * - 024
+     - release 1.8, reads after a one-edge ``hresetn`` pulse: working layout at 8dafc6e, slew stage ahead of the ECO stage, not signed off
+     - +20.2 / +743.3
+     - 0
+     - +5.4
+     - 0
+     - 0 (router and deck)
+     - 104,067
+     - 15,364
+     - :doc:`024-one-edge-hresetn`

@@ -11,7 +11,16 @@ SRAM macros, taken through the team's own Yosys and OpenROAD Tcl flow.
 The picture is release 1.7's routed final database (run 022): SRAMs along the north edge, the histogram
 buffer in the north-east corner, the cell stream on the west edge and the records on the east edge.
 
-**Status: release 1.7 (commit 17b282f) is signed off.** It is release 1.6's function with pass 1's bins
+**Status: release 1.7 (commit 17b282f) is the last signed-off release. Release 1.8, the RTL in this
+checkout, is not signed off yet.** A release is signed off only when the sign-off command gives SIGNOFF
+PASS on a database from one unattended `make signoff` at the release commit, and every required check
+passes. Release 1.8 is release 1.7's function with one fix: a read in the first `hclk` cycle after an
+`hresetn` pulse of a single edge returns the reset values, where release 1.7 returns the values from before
+the reset (design review, row R10). Run 024 laid release 1.8 out stage by stage in a working build folder
+and mended the flow where that layout failed, but the run that signs it off was not made (see the run
+record for its state and figures).
+
+Release 1.7 is release 1.6's function with pass 1's bins
 reset (design review, row R9), laid out anew from synthesis in the frozen outline. In run 023 a clean
 clone beside the locked limits' source built the final database from an empty build folder with `make
 final` at 2ea28a0, whose RTL and flow are release 1.7's, and `make signoff` at d78b612 in the same folder
@@ -88,9 +97,9 @@ It runs two parts side by side:
   matches nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
   database and `scripts/check_floorplan.tcl`
 
-`.ci/run` installs what is missing and calls it. On a clean clone of 9e49464 with an empty HOME and nothing running beside it, it took 9 minutes 10 seconds (run 023). With this release's sign-off and views beside it, it took 19 minutes 8 seconds at 17b282f (run 022). We aim at 20 minutes.
+`.ci/run` installs what is missing and calls it. On a clean clone of 9e49464 with an empty HOME and nothing running beside it, it took 9 minutes 10 seconds (run 023). On a clean clone of 8dafc6e with the working layout's stages beside it, it took 10 minutes 54 seconds (run 024). With this release's sign-off and views beside it, it took 19 minutes 8 seconds at 17b282f (run 022). We aim at 20 minutes.
 
-`make signoff` builds the final database (the flow's ECO stage, then `make slew`, which gives a register clock net over the 60 ps at TT a faster flavour of its driver, or a new buffer at the pins that the flavour cannot mend) and signs it off, with every own check beside it. `make place`
+`make signoff` builds the final database (`make slew` on the routed database, which gives a register clock net over the 60 ps at TT a faster flavour of its driver, or a twin of the driving buffer at the pins that the flavour cannot mend, then the flow's ECO stage) and signs it off, with every own check beside it. `make place`
 builds the placed database, `make scan` stitches the chains, `make views` writes and reads back the
 hand-off views, `make picture` draws the picture above, `make input-hold` reports the inputs' hold
 requirement from the views, `make congestion` maps the global routes, and `make bumps` writes
