@@ -139,8 +139,17 @@ of its steps ended less than 0.1 ps below it, so both were undone and 14.9% of t
 
 Every other item that it ran passed too (placement, size, structure, grid, crossings, equiv, lvs,
 parasitics, electrical, corners, macros, exceptions, constrained, sdc, routing and power), and frozen,
-rebuilt and antenna were not applicable. The ``rtl``, ``levels`` and ``goals`` items had not finished when
-the session ended, so they are not results of this run.
+rebuilt, antenna and levels were not applicable. ``rtl`` passed with 10 of 51,001 compare points resting
+on 20,000 random cycles (8 on release 1.7's layout). ``goals`` could not judge throughput, because its
+figure comes from the bench, which this run left out:
+
+::
+
+    ERROR goals        2 of 3 items passed, 0 s
+            error bench_cells_per_cycle: this run measured no figure bench_cells_per_cycle
+    figures: synth_cells=97669 ... power_mw=49.187 period_ns=1 setup_slack_ns=0.018405 hold_slack_ns=0.00545
+
+Sign-off reads setup at +18.4 ps and hold at +5.45 ps, with 49.187 mW for the IR analysis.
 
 The bench, coverage, mutant and fault checks ran on ad4f678's RTL and bench, all passed (16 of 16 bench
 items, faults 14 of 14), and the bench figures are release 1.7's: throughput 2.00, 1.083 and 1.958 cells
